@@ -1,0 +1,24 @@
+module vma_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic sync_meta;
+  logic sync_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_meta <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      sync_meta <= 1'b1;
+      sync_q <= sync_meta;
+    end
+  end
+
+  // scan mode hands the reset port straight to the flops
+  assign rst_sync_n = scan_mode ? rst_n : sync_q;
+
+endmodule
