@@ -226,8 +226,13 @@ the node sends:
 * a response with status ``busy`` while an earlier transfer is still outstanding,
 * otherwise nothing; the request starts a transfer to the core domain.
 
-A response carries the request's node and address fields, and the data
-field of a write request. The response to a transfer is sent in the first
+The core side is seen in reset from about two ``ring_clk`` cycles after its
+reset asserts until about two cycles after it ends, because its state passes
+a synchronizer. A transfer is outstanding from its request until its response
+has left on the ring. A response carries the request's node and address
+fields, and the data field of a write request. A read refused with ``busy``
+or ``core reset`` returns data 0. A write to a read-only or unlisted address
+is answered ``done`` and changes nothing. The response to a transfer is sent in the first
 output cycle that carries no other word. The ring master inserts empty
 cycles to leave room for it.
 
@@ -295,7 +300,9 @@ completes in cycle ``c``, ``LAT_LAST`` and ``LAT_MAX`` hold the new values
 from cycle ``c + 2``, and when the latency is above ``LAT_LIMIT`` the hart's
 overrun bit, and ``north_overrun[h]``, are set from cycle ``c + 2``. When
 several rows of one hart complete in one cycle, the largest latency of them
-counts.
+counts. A completion in the same cycle as a clear wins: ``LAT_MAX`` then
+takes the new latency, and an overrun bit that is set and cleared at once
+stays set.
 
 Resets
 ------
