@@ -143,7 +143,8 @@ every older access of its hart to the same bank.
 The frame has 32 slots, one core cycle each. Every slot has a table entry
 with an owner hart and a valid bit. The safety harts 0 and 1 each have a
 budget (0 to 32, held in 6 bits) and a counter that is loaded with the
-budget in every slot 0. In every cycle:
+budget in every slot 0. Budgets from 33 to 63 are kept as written and act as
+32. In every cycle:
 
 1. The hart order is the slot's owner, when the entry is valid and the owner
    is a best-effort hart or a safety hart whose counter is nonzero, followed
@@ -176,7 +177,8 @@ Frame and tick
 
 The slot counter counts 0 to 31 and wraps. A rising edge of ``north_tick``
 (high in cycle ``k`` and low in cycle ``k - 1``) makes cycle ``k + 2`` slot
-0. The first cycle after a core reset ends is slot 0.
+0. The first cycle after a core reset ends is slot 0. Cycles in reset count
+as tick low.
 
 Where requests meet
 -------------------
@@ -287,7 +289,9 @@ cycle, the shadows are copied to the active table and budgets and the
 pending bit clears, so slot 0 runs on the new table and reloads the counters
 from the new budgets. While the pending bit is set, a shadow write is held
 back and not acknowledged. It is applied, and answered, in the first cycle
-after the pending bit clears. Reads are never held.
+after the pending bit clears. A read is never held back itself, but while a
+shadow write is held, every other request for the block is answered
+``busy``, because only one transfer is outstanding.
 
 Latency monitor
 ~~~~~~~~~~~~~~~
@@ -308,7 +312,9 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through a two-stage reset synchronizer on its own clock.
+released through a two-stage reset synchronizer on its own clock. A reset
+ends at the second rising edge of its clock at which its reset port is
+sampled high.
 
 A core reset alone empties the queues and the pipeline, restores the default
 table and budgets, clears the monitors and status, and holds
@@ -317,7 +323,8 @@ first cycle with ``west_req_ready`` high, and is slot 0. In it the block
 accepts a row, and ``west_credit`` starts to return ``QUEUE_ROWS`` credits
 per hart, one per cycle, so that ``west_credit`` is ``4'b1111`` in the first
 ``QUEUE_ROWS`` cycles. The address generator clears its credit counts while
-``west_req_ready`` is low. All east outputs are zero during the reset and
+``west_req_ready`` is low, and sends a hart's first row no earlier than the
+cycle after that hart's first credit pulse. All east outputs are zero during the reset and
 until the first load of the new traffic arrives. The ring node keeps running;
 ring requests for the block are answered with status ``core reset`` while the
 core side is in reset.
@@ -339,3 +346,17 @@ ports control the flops directly. ``north_scan_en`` high shifts every chain by
 one bit per clock edge, enables every queue clock gate and holds every macro
 chip select inactive. Chains 0 to 7 hold the core domain's flops and chain 8
 the ring domain's. In the ``func`` mode both scan controls are low.
+
+ECO revision
+------------
+
+The ECO revision differs in one rule. When a bank's granted load and granted
+store have the same row address in one cycle, the store is granted and the
+load is not. The load stays pending at its lane head, no grant notice is
+sent, the lane and the bank's load port stay unused in that cycle, and the
+withheld load counts as no grant for the owner's counter and for the
+round-robin swap. Because mailbox words are shared, a store of another hart
+to the same word can so delay a safety hart's load, once for every cycle in
+which such a store is granted. The latency monitor reports any overrun that
+results. A load and a store of different harts to one word in one cycle then
+return the old word, since the load is granted later.

@@ -1,0 +1,171 @@
+Goslarite-VMA design review
+===========================
+
+The plan was reviewed before any design work, independently of its writing
+and from the requirements and the plan alone. Each finding below was shown
+with a concrete failing case, and the plan was then fixed. Bench runs
+are named by their ``test`` argument. Models are in ``model/``, flow checks in
+``scripts/`` and run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A row sent in cycle 0 returns its credit in cycle 3, and the next row
+       against it can follow in cycle 4. One hart alone then sustains only
+       ``QUEUE_ROWS/4`` rows per cycle, 192 bits per cycle at
+       ``QUEUE_ROWS`` = 3, short of the block's 256.
+     - serious
+     - The 4-cycle credit loop and the per-hart rate
+       ``min(QUEUE_ROWS, 4)/4`` rows per cycle are specified, and the block's
+       rate is measured with two or more harts.
+     - ``test=workload`` (block figure), ``test=single_hart`` (per-hart
+       rate)
+   * - 2
+     - A safety hart's row that arrives in a slot it does not own waits for
+       its next slot. A fixed uncontended latency of 6 cycles held only
+       for some arrivals.
+     - serious
+     - Uncontended is defined as eligible and unopposed in the first cycle at
+       the lane head, which gives 6 cycles. Any slot wait adds to it.
+     - ``test=workload`` (uncontended figure), ``test=slots`` (waits against
+       the table)
+   * - 3
+     - Only data left the east edge, and the register file could not use the
+       fixed latency after the grant to schedule its write port.
+     - serious
+     - Grant notice ports ``east_grant_valid`` and ``east_grant_hart`` are on
+       the pins one cycle after the grant, and the data follow exactly 3
+       cycles after the notice.
+     - every bench run checks each notice against its data, cycle for cycle,
+       above all ``test=random`` and ``test=workload``
+   * - 4
+     - With budgets on best-effort harts, a best-effort hart with a small
+       budget was refused slots that nobody used, which capped a single
+       stream at 64 bits per cycle.
+     - serious
+     - Budgets belong to the safety harts only and count owned slots used. A
+       slot that its owner does not use always goes to a best-effort hart.
+     - ``test=slots`` (a safety owner runs out of budget and a best-effort
+       hart takes the rest of the frame)
+   * - 5
+     - Rows that retire together needed several credits in one cycle on a
+       one-bit-per-hart port. Separate best-effort orders per bank port could
+       grant two harts loads on one east lane. After a core reset the address
+       generator kept credits that no longer matched the empty queues.
+     - minor
+     - Credits return one per hart per cycle. One hart order serves every port
+       in a cycle. The address generator clears its credit counts while
+       ``west_req_ready`` is low.
+     - ``test=conflict`` (rows retiring together), the lane-rule assertion in
+       the testbench and ``test=lanes``, ``test=core_reset``
+   * - 6
+     - In the ECO revision, a best-effort hart that stores to a shared word
+       in every slot of safety hart 0 makes the block withhold hart 0's load
+       of that word every time, and the load can starve.
+     - serious
+     - The withhold rule is kept as required. The specification states the
+       exception to isolation for shared words and its bound, one owned slot
+       per same-word store of another hart, and the latency monitor reports
+       any overrun.
+     - ``model/vma_grant.m`` (ECO revision), ``test=conflict`` on the ECO
+       revision with a repeated same-word store
+   * - 7
+     - The ECO's compare and gate into the commit (``xnor2``, ``nand3``,
+       ``nor3``, one gate) take about 1.9 to 2.4 ns at the slow corner, more
+       than the 1.5 ns first reserved, and the base design had no path from
+       the address selection to the commit for the ECO to use.
+     - serious
+     - Each bank has one named load-commit net that every consumer of the load
+       grant reads, and every path through those nets keeps 2.5 ns of setup
+       slack. The granted row addresses are selected in cycle 2.
+     - ``scripts/check_reserve.tcl`` on the placed and the routed base
+       database, the ECO revision's own timing run
+   * - 8
+     - A ring write that lands in the shadows after a commit but before slot 0
+       joins that commit. One entry of the next table then runs with the old
+       budgets.
+     - serious
+     - Shadow writes are held back and not acknowledged while a commit is
+       pending, and a status bit shows the pending commit.
+     - ``test=ring`` (shadow writes issued right after a commit, mid-frame)
+   * - 9
+     - A ring write accepted while the core was in reset was applied after the
+       reset, and a second write could reload the crossing's bundle into half
+       a write.
+     - serious
+     - One transfer is outstanding at a time, every request gets a response
+       that reports a core in reset, the bundle registers have no reset, and
+       the ring node's release through its own synchronizer is specified.
+     - ``test=core_reset`` and ``test=ring_reset``, each in mid-traffic with a
+       ring access in the first cycle after the reset ends
+   * - 10
+     - The plan left open whether a scan shift could write the macros,
+       whether ``north_tick`` acts on its level or its edge, whether the bank
+       address and data registers are reset, and how the latency monitor
+       saturates and where its threshold comes from.
+     - minor
+     - Chip selects are held inactive while ``north_scan_en`` is high. A
+       rising edge of ``north_tick`` restarts the frame once. The bank address
+       and data registers have no reset. The monitor saturates at 255, and
+       ``LAT_LIMIT`` resets to 0xFF.
+     - the scan shift simulation through every chain, ``test=tick``, the
+       four-state simulation after reset, ``test=slots`` (monitor figures and
+       overrun)
+   * - 11
+     - The queues' 6,144 scan flops (26.28 um2 each), the ingress register
+       and the lane selects come to 0.20 mm2 against the 0.21 mm2 of the
+       street's west half, 95% before any buffer.
+     - serious
+     - Regions are sized from cell area at no more than 60% local density.
+       The queue region takes about 0.55 mm2 in most of the street and the
+       spine beside it.
+     - ``runs/place_first.rst`` (density and congestion maps),
+       ``scripts/check_floorplan.tcl``
+   * - 12
+     - The 32 lane heads of 48 bits, about 1,600 nets, had to reach a
+       crossbar at the centre through about 1,200 street tracks.
+     - serious
+     - The data crossbar is distributed inside the queue region. Only 36
+       bits per bank leave it, and cycle 2 carries only control fields and
+       9-bit row addresses.
+     - global-route overflow in ``runs/place_first.rst``, pin-access report
+       of the first routed run (planned)
+   * - 13
+     - Budget ranking, two sequential best-effort passes and a 32:1 data
+       selection in cycle 2 summed to about 13.9 ns at the slow corner before
+       the reserve, against the 12.5 ns period.
+     - serious
+     - The budget counts owned slots and is checked from a register, one hart
+       order serves the cycle, lane claims and bank selection run side by
+       side, and the data selection moved to cycle 3 behind registered grants
+       and issue pointers.
+     - placed-timing run at the slow corner with scan, clock gates, 5% OCV
+       and uncertainty, ``scripts/check_reserve.tcl`` on the placed database
+   * - 14
+     - Sign-off's ``utilisation_pct`` counts the macros, so 45% on it would
+       need a 6.3 mm2 core, and the plan's own figure counted taps that no
+       sign-off figure reports.
+     - serious
+     - Utilization is ``cell_area_um2 / (core_area_um2 - macro_area_um2)``
+       from the sign-off figures, computed by the project's floorplan check.
+     - ``scripts/check_floorplan.tcl`` in CI and on the final run
+   * - 15
+     - The macro's address and mask pins allow 0.04 ns of transition.
+       ``dout1`` allows 27.6 fF of load. The macro has only a typical
+       Liberty view. The outline is about the smallest that the macro
+       arrangement allows.
+     - minor
+     - The pins are listed under the macro-pin exception with strong drivers
+       beside them. The return registers sit in the channels beside
+       ``dout1``. No fix exists for the typical-only view, and figures that
+       rest on it are marked as estimates. The outline is kept, because any
+       larger one lowers the utilization further.
+     - placed-timing run (slew and capacitance), ``runs/place_first.rst``,
+       ``scripts/check_floorplan.tcl`` (outline and aspect ratio)

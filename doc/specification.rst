@@ -1,0 +1,718 @@
+Goslarite-VMA specification
+===========================
+
+Goslarite-VMA is the vector memory arbiter of the controller's vector unit.
+The controller runs four RV32 harts that share one vector unit. Harts 0 and
+1 run safety partitions, and harts 2 and 3 run best-effort work. The block
+sits between the vector unit's address generator on its west edge and the
+vector register file on its east edge, and the chip contains one instance of
+it. It holds the 16 KB tightly coupled memory as eight banks, each one
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macro.
+
+The address generator can send one row per cycle. A row carries a hart, a
+load or store flag and eight elements, each with a 12-bit word address, 32
+data bits and four byte strobes. Rows wait in per-hart load-store queues. A
+slot arbiter grants the banks' ports every cycle under a 32-slot frame that
+restarts on the chip's time-base tick, and load data leave on eight 32-bit
+east lanes a fixed number of cycles after their grant. A unit-stride row
+issues in one cycle, and the block sustains 256 bits per cycle (20.5 Gb/s at
+80 MHz). A row whose eight elements fall in one bank takes eight cycles.
+
+The block is one flat level, ``vma``, in sky130hd. Its ports, its registers
+and the outcome wherever requests meet on one address or resource are
+specified in doc/interface.rst, which is binding for the RTL and the
+testbench. Cycle numbers count core cycles from the cycle in which a row is
+on the west pins (cycle 0).
+
+Addressing
+----------
+
+Word address ``a`` selects bank ``a[2:0]`` and macro row ``a[11:3]``. The
+eight elements of a unit-stride row therefore fall in eight different banks.
+Loads use the macro's read port (port 1) and stores its read-write port
+(port 0) with ``web0`` held low, and each bank can take one load and one
+store in every cycle. The byte strobes of a store element drive ``wmask0``. Port 0's read
+data (``dout0``) are left unconnected. An element whose four strobes are zero
+is inactive, takes no grant and returns no data.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - unit
+     - module
+     - contents
+   * - ingress
+     - ``vma_ingress``
+     - west input register, credit counters and outputs, ``west_req_ready``
+   * - load-store queue (x4)
+     - ``vma_lsq``
+     - ``QUEUE_ROWS`` row slots of eight lanes, one clock gate per row slot,
+       lane heads, pending bits, per-row bank masks, in-order retirement,
+       row age counters
+   * - request crossbar
+     - ``vma_req_xbar``
+     - per bank, the granted store's and load's 9-bit row address (cycle 2)
+       and the granted store's 32 data and 4 strobe bits (cycle 3)
+   * - slot arbiter
+     - ``vma_slot_arb``
+     - slot counter, active slot table, safety budget counters,
+       best-effort round-robin order, lane claims, grant and commit, east
+       grant notice
+   * - bank (x8)
+     - ``vma_bank``
+     - bank address and control registers, ``vma_sram``, return register
+       beside ``dout1``
+   * - return crossbar
+     - ``vma_ret_xbar``
+     - per east lane, a choice of one of the eight return registers, east
+       output register
+   * - register ring
+     - ``vma_ring``
+     - ring node on ``ring_clk``, crossing to the core domain, slot table and
+       budget shadows, monitor registers
+   * - latency monitor (x4)
+     - ``vma_lat_mon``
+     - last and largest row latency, sticky overrun
+   * - wrappers
+     - ``vma_sram``, ``vma_clock_gate``, ``vma_sync``, ``vma_reset_sync``
+     - macro, integrated clock gate with test enable, two-flop synchronizer,
+       reset synchronizer
+
+Element ``i`` of a row stays in lane ``i`` from the west pins to east lane
+``i``. Each lane of a queue issues in row order, and one hart's loads on one
+lane reach the register file in program order.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - cycle
+     - stage
+     - place
+   * - 0
+     - row on the west pins, captured in the ingress register
+     - street, west end
+   * - 1
+     - row written into a free row slot of its hart (clock-gated write)
+     - queue region
+   * - 2
+     - hart order, lane claims, bank port grants, commit, budget and
+       round-robin update, granted row addresses selected, bank address
+       and control registers and the grant notice register loaded
+     - centre of the cross
+   * - 3
+     - grant notice on the east pins, granted store data read from the row
+       slots through the request crossbar to ``din0`` and ``wmask0``, macro
+       samples both ports at the end of the cycle
+     - queue region to macros
+   * - 4
+     - macro read, ``dout1`` valid after the falling edge, return register
+       loaded
+     - channels, beside ``dout1``
+   * - 5
+     - return crossbar, east output register loaded
+     - street, east end
+   * - 6
+     - load data on the east pins
+     -
+
+A load granted in cycle ``g`` gives its grant notice in cycle ``g + 1`` and
+its data in cycle ``g + 4``. The register file thus sees each lane's data
+exactly 3 cycles after the notice and schedules its write port on it. A load
+is uncontended when it is eligible and wins its lane and its bank port in the
+first cycle at its lane head. The owner in its own slot and a best-effort
+hart in a slot that the owner leaves are uncontended in that sense. Such a
+load is granted in cycle 2 and is on the east pins in cycle 6, a west-to-east
+latency of 6 cycles against the specification's limit of 7. The spare cycle
+is kept for timing closure. Any wait for an eligible slot, a bank port or a
+lane adds to the 6 cycles.
+
+Cycle 2 carries only control fields and 9-bit row addresses. The wide store
+data are selected in cycle 3 from the registered grants and each lane's
+registered issue pointer. A row slot freed at the end of cycle 2 can be
+written by a new row at the end of cycle 3 at the earliest, which is the edge
+at which the macro samples the store data. The store data must therefore be
+taken from the row slot within cycle 3, and no later stage may read the
+slot.
+
+Ordering and arbitration
+------------------------
+
+Within one hart, elements are ordered by row arrival, and within one row a
+lower lane counts as older. A lane head is eligible when no older pending
+element of its hart targets the same bank, except that a load may pass an
+older load. A load therefore never passes an older store of its own hart to
+the same bank, and a store never passes any older access to its bank. Rows
+retire in order once all their active elements are granted.
+
+Every cycle has one hart order, formed from registered state. It begins with
+the slot's owner when the owner is eligible and continues with the two
+best-effort harts in round-robin order. Each east lane is claimed by the
+first hart in the order whose head on that lane is an eligible load, because
+the register file has one write port per lane. Each bank's store port and
+load port then go to the first hart in the order with a candidate for them,
+and a load candidate must lie on a lane that its hart claimed. One order for
+all ports is needed, because separate orders per port could grant two harts
+loads on one lane in the same cycle. The exact rules, including the choice
+among one hart's candidates and the round-robin update, are rules 1 to 6 in
+doc/interface.rst, section Ordering and grants, and its table of meeting
+requests gives every outcome.
+
+Frame, budgets and credits
+--------------------------
+
+The frame has 32 slots of one core cycle. Each entry of the active slot
+table holds an owner hart and a valid bit. The entry of the coming slot is
+loaded into a register one cycle ahead, which keeps the 32:1 selection out
+of the grant loop. When a commit takes effect at that edge, the register
+loads entry 0 of the shadow table instead. Each safety hart has a budget of 0
+to 32 owned slots per frame. Its counter loads the budget at every slot 0,
+and every cycle in which the owner receives any grant costs one, however many
+ports it is granted. The owner check reads only whether the registered
+counter is nonzero, which adds no depth to the grant loop.
+Best-effort harts have no budget. A slot whose entry is invalid, whose
+safety owner has no budget left or whose owner has nothing to issue goes to
+the best-effort harts. A slot is never left unused while they have work.
+
+A safety hart is granted only in slots that it owns with a nonzero counter.
+In those slots it is first in the order. It claims every lane on which it
+has an eligible load and wins every bank port for which it has a candidate.
+The cycle in which each of its elements is granted then follows from its own
+requests, the active table, its budget and the tick alone, which bounds its
+worst-case latency. With the default table a safety hart owns every fourth
+slot, and a single row of that hart that arrives while the queues are empty
+has a latency of 6 to 9 cycles, depending on where cycle 2 falls against its
+slots.
+
+Credits return at most one per hart per cycle, and rows that retire together
+return their credits over the following cycles. A row on the pins in cycle 0
+retires in cycle 2 at the earliest, its credit is on the pins in cycle 3 and
+the next row against that credit can follow in cycle 4. This 4-cycle credit
+loop limits one hart alone to ``min(QUEUE_ROWS, 4)/4`` rows per cycle. At
+``QUEUE_ROWS`` = 3 that is 192 bits per cycle. The block's full rate of 256
+bits per cycle then needs rows from two harts, and the testbench measures it
+with two or more.
+
+Register ring
+-------------
+
+The register ring reaches the block's registers over 32-bit ring words on
+``ring_clk``. The ring node forwards words for other nodes unchanged and
+answers every request addressed to ``RING_NODE``. Accesses cross to the core
+domain through a four-phase request and acknowledge handshake with a held
+bundle in each direction and one transfer outstanding. The word format, the
+crossing and the register map are in doc/interface.rst, section Register
+ring. The register groups and their values after a core reset are:
+
+=======================================  ========================================================
+registers                                after a core reset
+=======================================  ========================================================
+``SLOT_SHADOW``, ``SLOT_ACTIVE``         slot ``s`` owned by hart ``s mod 4``, every entry valid
+``BUDGET_SHADOW``, ``BUDGET_ACTIVE``     8 for both safety harts, all of their own slots
+``STATUS``, ``OVERRUN``                  0
+``LAT_LAST``, ``LAT_MAX``                0
+``LAT_LIMIT``                            0xFF for every hart
+=======================================  ========================================================
+
+Table and budget writes land in the shadows. A write to ``COMMIT`` makes them
+pending, and they become active together at the next slot 0. No frame runs
+on a mix of two tables. While a commit is pending, further shadow writes are
+held back and not acknowledged, and ``STATUS`` shows the pending commit.
+
+Latency monitor
+---------------
+
+Each hart's monitor measures every row that has an active element. A row's
+latency is the number of cycles from its cycle 0 to the cycle in which its
+last active element is granted, plus 4. For a load row this equals the
+west-to-east latency of its last element. The count saturates at 255. A
+row's latency is above the threshold when it exceeds the hart's
+``LAT_LIMIT``, and the hart's sticky overrun bit and ``north_overrun[h]``
+are then set. Because ``LAT_LIMIT`` resets to 0xFF, no overrun can occur
+until software sets a threshold. When several rows of one hart complete in one
+cycle, the largest latency of them counts. The cycle in which the new values
+appear is given in doc/interface.rst, section Latency monitor.
+
+Tick
+----
+
+``north_tick`` is sampled on ``clk``. A rising edge (high in cycle ``k``, low
+in cycle ``k - 1``) makes cycle ``k + 2`` slot 0, and the slot counter
+otherwise wraps from 31 to 0. A tick that arrives within a frame cuts that
+frame short. Every slot 0 reloads the budget counters and applies a pending
+commit, whether the tick or the wrap caused it. A tick held high restarts
+the frame once. The first cycle after a core reset ends is slot 0.
+
+Isolation
+---------
+
+The block keeps the isolation rules of parMERASA D5.1 Hardware Requirements
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - how it is kept
+   * - section 2.1.2, R2.D12, partitions have no direct write access to
+       each other's memory
+     - A store writes only its own word and only the bytes that its strobes
+       select. The block checks no ownership, and the hypervisor maps every
+       partition to its own words.
+   * - section 2.1.2, the note on time partitioning, one partition's timing
+       is not affected by other partitions
+     - Safety harts are granted only in slots they own and are first in the
+       order there. Their grant timing depends only on their own
+       requests, the table, their budget and the tick. Queues and credits are
+       per hart. Best-effort harts are the stated exception and take only
+       what owners leave.
+   * - section 2.4, CR5.8, all cores are synchronized by a global time basis
+     - The frame restarts on ``north_tick`` from the chip's global time base,
+       so all harts see the same slot boundaries.
+   * - section 2.6, CR5.19, memory latency is predictable
+     - A granted load reaches the east edge a fixed 4 cycles after its grant,
+       and a safety hart's grant cycles follow from its own traffic and the
+       table. The latency monitors measure every row against a threshold.
+
+The base revision relies on the hypervisor never letting partitions share
+words. A load and a store from different harts to one word in one cycle are
+both granted, and the load returns unspecified data.
+
+ECO revision
+------------
+
+After netlist freeze, one functional change is made as an ECO, and both
+revisions ship. It serves shared mailbox words between partitions. In each
+bank, the granted load's and the granted store's 9-bit row addresses are
+compared in cycle 2. On a match the load grant is withheld for that cycle.
+The load stays at its lane head, its lane and the bank's load port are left
+unused in that cycle, no grant notice is sent, and it does not count as a
+grant for the budget or the round-robin order. The store proceeds.
+
+This is an exception to isolation for shared words. In a slot owned by a
+safety hart only the best-effort harts follow it in the order. A safety
+hart's load can therefore be withheld only by a store of hart 2 or 3 to
+the same word in that hart's own slot. Each such store delays the load by one owned slot
+without charging the budget. The added wait is bounded by the
+number of consecutive same-word stores that the best-effort harts are granted
+in the safety hart's slots, which the mailbox software must bound. The
+latency monitor reports any overrun that results.
+
+The base design is prepared for the change on a frozen layout. The granted
+row addresses of each bank are selected in cycle 2 from per-hart candidates.
+Each bank has one named load-commit net, ``load_commit[b]``, and every
+consumer of the load grant reads it: the queue's pending bits and lane
+heads, the budget counter, the round-robin update, the latency monitor, the
+macro's ``csb1`` and the grant notice. Every path through those nets keeps
+2.5 ns of setup slack at the slow corner, checked on every base run by
+``scripts/check_reserve.tcl``. Placement density stays below 60% around the
+arbiter. The ECO adds about 120 gates (eight 9-bit comparators and a gate
+into each commit net), well within the 2% of instances that it may add or
+move. Macros, pins, power grid and clock tree are frozen, and any new flop
+joins an existing clock leaf and scan chain.
+
+The ECO is a script on the routed base database. Its RTL and test changes
+are a patch in ``eco/`` that the build applies to a copy, and the base
+database still rebuilds from the unchanged sources. The ECO revision has its
+own equivalence proof against the patched RTL and is signed off as variant
+``eco`` of the same configuration with the same limits.
+
+Clocks, resets and modes
+------------------------
+
+==============  ============  ==========================  ==============================
+clock           port          ``func``                    ``shift``
+==============  ============  ==========================  ==============================
+core            ``clk``       12.5 ns (80 MHz)            50 ns (20 MHz)
+ring            ``ring_clk``  40 ns (25 MHz)              50 ns (20 MHz)
+==============  ============  ==========================  ==============================
+
+The two clocks are asynchronous. Setup uncertainty is 0.375 ns and hold
+uncertainty 0.05 ns on both. The ring crossing's bundle and synchronizer
+paths are bounded with ``set_max_delay -ignore_clock_latency`` of 12.5 ns
+and have no hold check, because every bundle is held stable from before its
+request is raised until after its acknowledge is seen.
+
+==============  ======  ======================================================================
+reset           domain  a reset of this domain alone
+==============  ======  ======================================================================
+``rst_n``       core    empties the queues and pipeline, restores the default table and
+                        budgets, clears monitors and status, holds ``west_req_ready`` low,
+                        then returns ``QUEUE_ROWS`` credits per hart
+``ring_rst_n``  ring    drops the ring node's outputs and any word in flight, while the core
+                        runs on its active table and shadows
+==============  ======  ======================================================================
+
+Both resets are active low, asserted asynchronously and released through
+``vma_reset_sync`` on their own clock. No port accepts a transfer while the
+logic behind it is in reset. Ring requests for the block are answered with
+status ``core reset`` while the core is in reset, and a transfer that the
+core has applied stays applied after a ring reset. Bundle registers, the
+bank address and data registers and the queue's data storage have no reset.
+The exact cycles are in doc/interface.rst, section Resets.
+
+==========  ===================  =================  =====================================
+mode        ``north_scan_mode``  ``north_scan_en``  clocks
+==========  ===================  =================  =====================================
+``func``    0                    0                  at their functional periods
+``shift``   1                    1                  both at 50 ns
+==========  ===================  =================  =====================================
+
+Scan
+----
+
+The design is full scan with one chain set per clock domain. There are eight
+core chains of about 1,100 flops each and one ring chain, on
+``north_scan_in[8:0]`` and ``north_scan_out[8:0]``, and no chain mixes the
+two domains. Each queue clock gate takes ``north_scan_en`` on its test
+enable, which clocks every row slot during a shift. Both reset synchronizers
+are bypassed by ``north_scan_mode``, and the reset ports then control the
+flops directly. While ``north_scan_en`` is high, the chip selects of both
+macro ports are held inactive to keep a shift from writing or reading a
+bank. A chain never ends on the first stage of a synchronizer. Scan ports have a budget of 20 ns in
+``shift``. A shift simulation passes a pattern through every chain.
+
+Floorplan
+---------
+
+The floorplan is a cross. A horizontal street runs across the middle of the
+die from the west pins to the east pins, and a vertical spine runs between
+two columns of four macros. Each quadrant holds two macros stacked with a
+channel between them. The queues fill most of the street, the arbiter sits
+at the centre of the cross, the return registers sit in the channels beside
+``dout1`` and the return crossbar at the east end of the street.
+
+Macro
+~~~~~
+
+The kit's LEF gives the macro as 683.1 x 416.54 um (284,538 um2), and the
+eight macros cover 2.276 mm2. Port 0's control pins (``addr0[8:2]``,
+``csb0``, ``web0``, ``clk0``) lie on one short side, and its ``din0``,
+``wmask0`` and ``addr0[1:0]`` pins at that end of the long edge that also
+holds ``dout0`` and ``addr1[8:7]``, called the store edge. The opposite long
+edge holds ``dout1``, ``addr1[1:0]`` and ``clk1``, and the far short side
+holds ``addr1[6:2]`` and ``csb1``. The macro obstructs met1 to met4, and no
+signal can cross it.
+
+Outline
+~~~~~~~
+
+The width is two macro columns, the spine and the two side margins. The
+height is four macro rows, the street, two channels and the top and bottom
+margins. The outline must be 1.3 times taller than wide.
+
+==================  ==================================  ==========
+direction           sum                                 um
+==================  ==================================  ==========
+width               30 + 683.1 + 200 + 683.1 + 45       1,641.2
+height              1.3 x 1,641.2                       2,133.56
+rows and gaps       4 x 416.54 + 300 + 2 x 50           2,066.16
+top, bottom margin  (2,133.56 - 2,066.16) / 2           33.7
+==================  ==================================  ==========
+
+The die is 1,641.2 x 2,133.56 um (3.502 mm2). The core is the die less 5 um
+on every side, which keeps cells clear of the pin shapes, rounded down to
+whole sites and rows. That gives 3,546 sites of 0.46 um by 780 rows of
+2.72 um, or 1,631.16 x 2,121.6 um (3.461 mm2). This is about the smallest
+outline that the macro arrangement allows. It is recomputed from the first full pass and
+fixed at RTL freeze.
+
+Street, spine, channels and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins on the west and east edges use met3, whose pitch in the kit's
+technology LEF is 0.68 um (horizontal). The 393 west pins at one pin per
+track span 393 x 0.68 = 267.24 um, and the 304 east pins span 206.72 um.
+The street is 300 um tall, which keeps the west pins 16.4 um clear of the
+inner macros on either side and leaves room for those macros' store-edge
+pin access. The west pins cannot lie beside a macro, because the macros
+block the routes behind them.
+
+The spine is 200 um wide. Its centre, 200 x 300 um, is the region that the
+arbiter, address selection and commit need (see Regions), and it puts them
+within 300 um of the inner macros' store pins. Its vertical
+tracks carry the store bundles of the outer-row banks, 36 data and strobe
+bits, 9 address bits, ``csb0`` and ``web0`` for each of two banks in each
+direction (94 nets), and the left column's 64 return bits from each channel,
+158 nets in each direction. The 200 um hold 434 met2 tracks (0.46 um pitch)
+and 217 met4 tracks (0.92 um pitch), of which those nets take about a
+quarter.
+
+Each channel is 50 um tall. In each column, two macros face their ``dout1``
+edges into it. Its half carries 64 return bits towards the spine or the
+east margin and ``addr1[1:0]`` and ``clk1`` of two macros, about 70 nets.
+The 50 um give 73 met3 tracks and about 70 free met1 tracks over the return
+registers, and the nets use about half.
+
+The west margin is 30 um and carries only the left macros' ``addr1[6:2]``
+and ``csb1``. The east margin is 45 um because it also carries the right
+column's 64 return bits of each channel to the east end of the street,
+with 97 met2 tracks and the free met4 tracks there. The 33.7 um top and
+bottom margins carry the outer rows' store-edge pins, 40 nets along each
+macro against 49 met3 tracks.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macro origins are the lower-left corners of their placed outlines in die
+coordinates. They are snapped to the nearest site and row, which moves a
+macro by at most 0.23 um across and 1.36 um up or down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 12 58
+
+   * - row
+     - y (um)
+     - left, x = 30 um
+     - right, x = 913.1 um
+     - faces the street or a channel with
+   * - 4
+     - 1,683.32
+     - R180
+     - MX
+     - ``dout1`` down into the upper channel, store edge up to the top margin
+   * - 3
+     - 1,216.78
+     - MY
+     - R0
+     - store edge down into the street, ``dout1`` up into the upper channel
+   * - 2
+     - 500.24
+     - R180
+     - MX
+     - store edge up into the street, ``dout1`` down into the lower channel
+   * - 1
+     - 33.7
+     - MY
+     - R0
+     - ``dout1`` up into the lower channel, store edge down to the bottom margin
+
+In these orientations every macro's port-0 side and the ``din0`` and
+``wmask0`` pins face the spine, and its port-1 pins lie at the outer end.
+Each macro has a 5 um placement keep-out on every side. Tap cells are placed
+every 14 um along every row and at both ends of every row that a macro cuts,
+so no cell lies more than 15 um from a tap.
+
+Pins
+~~~~
+
+======  ======  =====  =========  ==================================================================
+edge    layer   pins   span (um)  order
+======  ======  =====  =========  ==================================================================
+west    met3    393    267.24     lane 0 at the south end to lane 7 at the north, 48 pins per lane
+                                  (address, data, strobes), the 9 control pins between lanes 3 and 4
+east    met3    304    206.72     lanes in the same order, 38 pins per lane
+north   met2    28     12.88      ``clk``, ``rst_n`` and ``north_*``, centred on the spine
+south   met2    68     31.28      ``ring_clk``, ``ring_rst_n``, ``south_ring_*``, centred on the spine
+======  ======  =====  =========  ==================================================================
+
+West and east pin spans are centred on the street. Pin shapes have the
+layer's minimum width, and their depth meets the layer's minimum area in the
+technology LEF. They are 0.3 x 0.8 um on met3 (0.24 um2) and 0.14 x 0.485 um
+on met2 (0.0676 um2, rounded up to the 0.005 um grid).
+
+Regions
+~~~~~~~
+
+Regions are sized from cell area at no more than 60% local density. Cell
+areas are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 10 10 10
+
+   * - region
+     - place
+     - area (mm2)
+     - cells (mm2)
+     - density
+   * - queues, ingress register, data crossbar
+     - street except centre and east end, spine beside rows 2 and 3
+     - 0.55
+     - 0.33
+     - 60%
+   * - slot arbiter, address selection, commit, active table
+     - centre of the cross, 200 x 300 um
+     - 0.06
+     - 0.03
+     - 50%
+   * - return crossbar, east register, grant notice
+     - east end of the street, 160 x 300 um
+     - 0.048
+     - 0.025
+     - 52%
+   * - return registers
+     - both channels, within 150 um of ``dout1``
+     - 0.16
+     - 0.01
+     - 6%
+   * - ring node, crossing, shadows, monitors
+     - south end of the spine, 200 x 250 um
+     - 0.05
+     - 0.025
+     - 50%
+
+The queue region is ordered by lane to match the west pin order. The data
+crossbar lies inside it. Per bank only the selected 36 store bits leave
+the region and the 1,536 lane-head bits never cross its edge. The return
+registers stay within 150 um of ``dout1`` because of the pin's 27.6 fF
+capacitance limit. The active table sits with the arbiter, because the slot
+counter reads it every cycle. The first placement's congestion map and
+pin-access report decide any change to these regions.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is ``cell_area_um2 / (core_area_um2 - macro_area_um2)`` from the
+sign-off figures, that is standard cells without taps, fill or decap over
+the core less the macro footprints. The target is 45%. The free core is
+3.461 - 2.276 = 1.184 mm2, and 45% of it is 0.533 mm2 of cells. The
+regions above with clock, repair and hold buffers come to about 0.5 mm2
+(42%). The outline cannot shrink below the macro arrangement. If the first
+synthesis gives less than 0.533 mm2 of cells, the figure stays below the
+target, and the miss is recorded with its cause.
+``scripts/check_floorplan.tcl`` computes the figure and checks the outline,
+aspect ratio, keep-outs, pin sides, macro orientations and routing layers on
+the placed database.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the north end of the spine, and its trunk runs down the
+spine to the centre of the cross. Branches serve the queue region, the
+centre, the east block and the channels. Each macro needs ``clk0`` at its
+spine end and ``clk1`` at the outer end of its ``dout1`` edge, and both ends
+of every macro are leaves. The queue has one ``vma_clock_gate`` per row slot
+(16 at ``QUEUE_ROWS`` = 4), each driving the 384 flops of its slot.
+``ring_clk`` enters at the south end of the spine and drives only the ring
+node's small tree. Port budgets count from the mean clock arrival at the
+registers. Insertion delay costs them nothing, but the spread of arrivals
+does. The port registers of every edge are therefore on balanced leaves, and
+their arrivals must lie within 0.25 ns (2% of the period) of the mean.
+Clock-pin slew must stay at or below 150 ps at the typical corner.
+
+Power grid
+----------
+
+Signals use met1 to met4, and met5 carries only the grid. The grid has the
+cells' met1 rails, met4 straps only where no macro lies, and met5 straps
+across the whole die. The met5 straps cross both vertical sides of each
+macro's met4 supply ring and connect to it there. The met4 straps are 1.6 um
+wide with one supply pair every 112 um, which costs about 6 of the 122 met4
+tracks in each pitch. The met5 straps are 3.2 um wide at 112 um for each net,
+and every macro meets three or four straps of each.
+
+The limit is 3% per rail, 54 mV at the typical corner's 1.80 V, with the
+specification's 4 mW per macro. With about 30 mW of logic (an estimate) the
+block draws about 34 mA. Fed only at the die's two side edges, a met5 strap
+of sheet resistance 0.0285 ohm/sq, width ``w`` and pitch ``p`` drops
+``J p L^2 R / (8 w)`` at the centre, or about 3.3 mV for a current density
+``J`` of 9.7 nA/um2 over ``L`` = 1,641 um. The met1 rails between met4 straps
+add well under 1 mV. The met5 straps are the block's supply pins, and the
+real feed along them is distributed, which lowers the drop further.
+
+Timing budgets
+--------------
+
+Grant loop
+~~~~~~~~~~
+
+The grant loop cannot be pipelined. Bank port decision, budget check and
+the counter updates that feed the next grant settle in cycle 2. The estimate
+below is for the slow corner (``ss_100C_1v60``) at 0.25 ns input slew and
+10 fF load. There the kit's two- and three-input inverting gates take 0.20
+to 0.30 ns, and 0.30 ns is used per level.
+
+==========================================================  ======  =====
+step                                                        levels  ns
+==========================================================  ======  =====
+clock to output of the state flops (``sdfxtp_1``)                   0.75
+lane-head eligibility and slot entry decode, in parallel    4       1.20
+lane claims                                                 2       0.60
+per-hart load candidates per bank                           3       0.90
+bank port selection                                         2       0.60
+load-commit net and its buffer tree                         3       0.90
+pending clear, budget and round-robin update                3       0.90
+wire across the centre and into the queue region                    0.75
+setup of the capturing flop                                         0.40
+total                                                       17      7.00
+==========================================================  ======  =====
+
+===================================  =======
+cycle 2 budget                       ns
+===================================  =======
+period                               12.50
+setup uncertainty                    -0.375
+5% late derate on 7.0 ns             -0.35
+late-change reserve                  -2.50
+left for the loop                    9.275
+estimated loop                       7.00
+margin                               2.275
+===================================  =======
+
+The reserve covers the ECO's path. There the granted store's row address
+passes a 4:1 selection, a 9-bit compare (``xnor2``, ``nand3``, ``nor3``) and
+one more gate into each load-commit net, which comes to about 1.9 to 2.4 ns
+at the slow corner with its wires.
+
+Other cycles
+~~~~~~~~~~~~
+
+Figures that rest on the macro's Liberty view are estimates, because the kit
+gives that view only at the typical corner. Sign-off derates such instances
+by 10% instead of 5%.
+
+* Cycle 3 carries the store data from the row slots to ``din0``. Clock to
+  output (0.75 ns), the row and hart selection (two 4:1 levels, 1.7 ns), the
+  8:1 lane selection (1.4 ns) and up to about 900 um of buffered wire
+  (1.2 ns) into a setup of 0.103 ns (estimate) come to about 5.2 ns.
+* Cycle 4 starts the read at the falling edge. ``dout1`` is valid about
+  0.53 ns after it at the 27.6 fF limit (estimate), and the return register's
+  input arrives at about 7.0 ns with its wire.
+* Cycle 5 is the return crossbar (8:1, 1.4 ns) and up to about 1,200 um from
+  the channels to the east block, about 4 ns.
+* The macro's address and mask inputs allow at most 0.04 ns of
+  transition. Each is driven by a strong buffer next to the pin, the SDC
+  sets that transition on them, and they are listed under the macro-pin
+  exception of the sign-off configuration.
+
+The port budgets leave 12.5 - 5.6 - 0.375 = 6.525 ns inside the block on the
+west edge, 7.125 ns on the east edge and 5.325 ns on the north edge. The
+ingress and east registers sit next to their pins. The north outputs come
+straight from the monitor and status registers at the south end of the
+spine, about 2,000 um away, which takes about 1.6 ns of buffered wire.
+
+Size
+----
+
+The sizing parameter is ``QUEUE_ROWS``, rows per hart, from 3 to 5 and
+planned at 4. The queue's data storage is 4 harts x ``QUEUE_ROWS`` x 8 lanes
+x 48 bits of scan flops (``sdfxtp_1``, 26.28 um2).
+
+==============  ============  ==========
+``QUEUE_ROWS``  queue flops   area (mm2)
+==============  ============  ==========
+3               4,608         0.121
+4               6,144         0.161
+5               7,680         0.202
+==============  ============  ==========
+
+The request crossbar is the largest block of logic. The customer's estimate
+is 39,000 cells. The first synthesis counts cells, and ``QUEUE_ROWS`` is then
+set to the value whose count comes nearest.
+
+Model checking
+--------------
+
+The grant pipeline and the message rules are checked in Murphi by
+``model/vma_grant.m`` and ``model/vma_messages.m``, and their findings are
+recorded here once the models have run.
