@@ -33,7 +33,7 @@ West edge
 port                dir  width  function
 ==================  ===  =====  ======================================================
 ``west_req_valid``  in   1      a row is presented
-``west_req_ready``  out  1      the block accepts rows; low during and right after a core reset
+``west_req_ready``  out  1      the block accepts rows; low while the core is in reset
 ``west_req_hart``   in   2      hart of the row (0, 1 safety; 2, 3 best-effort)
 ``west_req_store``  in   1      1 for a store row, 0 for a load row
 ``west_req_addr``   in   96     eight 12-bit word addresses
@@ -252,10 +252,12 @@ its request. The core side then drops its acknowledge. The ring side starts a
 new transfer only when its response is sent and the synchronized acknowledge
 is low.
 
-After a core reset the core side answers a request that is still high with
-status ``core reset`` and applies nothing, because that request may have been
-applied before the reset and lost with it. It acts on requests again once it
-has seen the request low.
+After a core reset the core side leaves the crossing alone for eight core
+cycles, longer than the ring side takes to flush an acknowledge from before
+the reset. It then answers a request that is still high with status ``core
+reset`` and applies nothing, because that request may have been applied
+before the reset and lost with it. It acts on requests again once it has
+seen the request low after those eight cycles.
 
 Registers
 ~~~~~~~~~

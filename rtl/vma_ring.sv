@@ -59,7 +59,7 @@ module vma_ring #(
   logic        request_sync;
   logic        acknowledge;
   logic        core_ready;
-  logic [1:0]  settle;
+  logic [3:0]  settle;
   logic        settled;
   logic        shadow_write;
   logic        hold;
@@ -191,8 +191,10 @@ module vma_ring #(
   );
 
   // The request synchronizer resets to 1, so a request still high after a
-  // core reset is answered as stale. Its first two samples after the reset
-  // are the reset value, so settle blocks the handshake for those cycles.
+  // core reset is answered as stale. After the reset the core side leaves the
+  // crossing alone for eight cycles, longer than the ring side takes to flush
+  // an acknowledge from before the reset; an earlier answer could change the
+  // response bundle while the ring side captures it.
   vma_sync #(
     .RESET_VALUE(1'b1)
   ) request_synchronizer (
@@ -229,7 +231,7 @@ module vma_ring #(
   assign hart_index = held_address[1:0];
 
   // core side of the handshake
-  assign settled = settle[1];
+  assign settled = settle[3];
   assign shadow_write = held_write && (select_slot_shadow || select_budget_shadow || select_commit);
   assign hold = core_ready && shadow_write && commit_pending;
   assign start = request_sync && !acknowledge && settled && !hold;
@@ -237,18 +239,19 @@ module vma_ring #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 2'b00;
+      settle <= 4'd0;
       acknowledge <= 1'b0;
       core_ready <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      if (!settled)
+        settle <= settle + 4'd1;
 
       if (start)
         acknowledge <= 1'b1;
       else if (!request_sync)
         acknowledge <= 1'b0;
 
-      if (!request_sync)
+      if (settled && !request_sync)
         core_ready <= 1'b1;
     end
   end
@@ -289,10 +292,14 @@ module vma_ring #(
       slot_shadow <= DEFAULT_TABLE;
       budget_shadow <= DEFAULT_BUDGET;
     end else if (write_enable) begin
-      if (select_slot_shadow)
-        slot_shadow[3*slot_index +: 3] <= held_data[2:0];
-      if (select_budget_shadow)
-        budget_shadow[6*budget_index +: 6] <= held_data[5:0];
+      for (int slot = 0; slot < 32; slot++) begin
+        if (select_slot_shadow && slot_index == 5'(slot))
+          slot_shadow[3*slot +: 3] <= held_data[2:0];
+      end
+      for (int hart = 0; hart < 2; hart++) begin
+        if (select_budget_shadow && budget_index == 1'(hart))
+          budget_shadow[6*hart +: 6] <= held_data[5:0];
+      end
     end
   end
 
@@ -332,8 +339,12 @@ module vma_ring #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       lat_limit <= 32'hFFFF_FFFF;
-    else if (write_enable && select_lat_limit)
-      lat_limit[8*hart_index +: 8] <= held_data[7:0];
+    else if (write_enable && select_lat_limit) begin
+      for (int hart = 0; hart < 4; hart++) begin
+        if (hart_index == 2'(hart))
+          lat_limit[8*hart +: 8] <= held_data[7:0];
+      end
+    end
   end
 
   assign lat_max_clear = {4{write_enable && select_lat_max}} & (4'b0001 << hart_index);
