@@ -713,6 +713,215 @@ set to the value whose count comes nearest.
 Model checking
 --------------
 
-The grant pipeline and the message rules are checked in Murphi by
-``model/vma_grant.m`` and ``model/vma_messages.m``, and their findings are
-recorded here once the models have run.
+The queue ordering, credit, withhold and crossing rules are checked with two
+Murphi models under ``model/``, run by ``model/run.sh`` with
+rumur, four threads and the verifier compiled with ``-O2 -mcx16``. The run
+fails on any assertion, invariant, deadlock or liveness failure and on a run
+longer than five minutes.
+
+Models
+~~~~~~
+
+``vma_grant.m`` follows the grant pipeline cycle by cycle: ingress register,
+row slots with pending bits and in-order retirement, lane heads and
+eligibility, hart order with the slot table, budget counter and round-robin
+order, lane claims, store and load port selection, the late change's
+withhold, the bank registers and the macro cycle one cycle after the grant.
+Store data is read from the row slot in the cycle after the grant, as in the
+RTL. Both revisions are checked in one run as two start states.
+
+``vma_messages.m`` checks the messages at the west edge (rows against
+credits, retirement, credit pulses, grants with the withhold, the core reset)
+and one transfer at a time across the ring crossing (request, acknowledge,
+held bundle, two-stage synchronizers, both resets, ``busy`` and ``core reset``
+responses, shadow writes held by a pending commit). Clock timing is modelled
+by counting core edges, three or four between two ring edges (80 MHz against
+25 MHz), and a reset is held for two edges of its own clock by its
+synchronizer. A message that a state does not expect fails an assertion.
+
+==================  ===========================================================
+model               size
+==================  ===========================================================
+``vma_grant``       3 harts (hart 0 safety, harts 1 and 2 best-effort), 2 lanes,
+                    2 banks of one word, 2 row slots per hart, at most 2 rows
+                    and 3 elements in flight, 1-bit data, frame of 3 slots
+                    (hart 0, hart 0, hart 1), budget 1
+``vma_messages``    west edge: 2 harts, 2 row slots, rows of one element,
+                    2 banks, frame of 2 slots, budget 1; crossing: 2 request
+                    ids, shadow write and ``COMMIT``
+==================  ===========================================================
+
+Properties checked:
+
+* Ownership. A granted element is pending in exactly one hart's queue and is
+  granted once. Each bank port and each east lane is given at most once per
+  cycle, one hart never holds both ports of a bank, and a hart has at most one
+  eligible store per bank. The safety hart is granted only in a slot it owns
+  while its counter is nonzero.
+* Data. A load returns the value of the youngest older store of its hart to
+  that word, or a later write of another hart. Two stores of one row to one
+  word leave the higher lane's data. In the late change's revision a load and
+  a store of one word are never granted in the same cycle.
+* Order. No load passes an older store of its hart to its bank, no store
+  passes an older access to its bank, no load passes an older element on its
+  lane, and rows retire in order.
+* Progress. In every cycle in which a hart in the order has a pending
+  element, at least one grant stands. Once requests stop, the number of
+  pending elements is finite and the slot table puts the safety hart in the
+  order in every frame, so every pending element is granted. No deadlock
+  state exists.
+* Budgets. The safety hart gets at most its budget of granted cycles between
+  two slot 0s.
+* Credits. Credits held by the address generator, rows in the ingress
+  register and the queue, and credits on their way back always add up to
+  ``QUEUE_ROWS`` per hart. A row never arrives without a free slot and a
+  credit pulse never arrives without a freed slot, also across a core reset.
+* Crossing. The core side never samples a bundle that is changing (half
+  write), applies each request at most once and only one the ring node took
+  (spurious write), never applies a shadow write while a commit is pending,
+  and the ring side never captures a changing response bundle. Every request
+  taken off the ring is answered exactly once, except those lost in a ring
+  reset.
+
+Results
+~~~~~~~
+
+==================  ===========  ============  ========  ======
+model               states       rules fired   time      result
+==================  ===========  ============  ========  ======
+``vma_grant``       7,334,064    14,373,504    147 s     pass
+``vma_messages``    133,988      577,366       < 1 s     pass
+==================  ===========  ============  ========  ======
+
+Times are with four threads on a shared machine. ``vma_grant`` took 147 s to
+227 s depending on the load, and the whole run with compilation took 3 min
+10 s. Without the limit of three elements in flight, ``vma_grant`` had not
+finished after 400 s and 13 million states.
+
+A planted fault, letting a load pass an older store of its hart to the same
+bank, is caught after 792,710 states:
+
+.. code-block:: text
+
+   Assertion failed: planted_load_passes_store.m:386.7-100: one hart granted load and store on one bank
+
+With the order assertions removed from the faulty copy, the data check alone
+catches it after 2,112,078 states (``load returned a stale value``): a store
+row writes lanes 0 and 1 of one word with different data, and a load of the
+same hart in the next row reads the word before lane 1 is written.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Both were found in the crossing with the core side acting on its
+synchronized request from the first cycle after its reset. They are fixed in
+the model by the rule below, and the model passes with the rule.
+
+**Write applied twice across a core reset** (wait of 0 to 2 cycles after the reset)
+
+1. The ring node raises the request for a shadow write.
+2. The core side applies the write and raises the acknowledge.
+3. A core reset is asserted before the ring side sees the acknowledge.
+4. In the first cycle after the reset, the request synchronizer still holds
+   its reset value 0, which the core side takes as the request seen low.
+5. Two cycles later the request, still high, passes the synchronizer and the
+   write is applied a second time (``spurious write``).
+
+**Response captured while it changes** (wait of 3 to 5 cycles after the reset)
+
+1. The core side applies a write and raises the acknowledge, and the first
+   stage of the ring side's synchronizer catches it.
+2. A core reset of two cycles drops the acknowledge.
+3. Three cycles after the reset ends, the core side answers the request,
+   still high, with ``core reset``. It loads the response bundle and raises
+   the acknowledge again.
+4. The ring side's second stage still shows the acknowledge from before the
+   reset, so the ring side captures the response bundle while it changes
+   (``half response captured``).
+
+Fix, now in the RTL: after a core reset ends, the core side ignores the
+crossing for 8 core cycles. Only then does it answer a high request with ``core reset``, and it
+counts the request as seen low only on a sample taken after that wait. The
+model passes with a wait of 6 or more cycles, and 8 leaves two core cycles
+of margin. Resetting the synchronizer to 1 instead does not help. The model
+then finds the core side answering a request that does not exist, and the
+ring side sees an acknowledge without a request.
+
+Decisions
+~~~~~~~~~
+
+The interface specification does not settle the following points. The
+models use these rules, and the specification should state them.
+
+1. The count that drives ``west_credit`` includes the rows that retire in
+   the same cycle. Otherwise a row retired in cycle 2 would give its pulse in
+   cycle 4, not cycle 3.
+2. The West edge port table says ``west_req_ready`` is low "during and right
+   after a core reset", while Resets makes the first cycle after the reset
+   the first cycle with ``west_req_ready`` high. The model follows Resets.
+   ``west_req_ready`` must be low for at least one cycle in every core reset,
+   which the reset synchronizer ensures, so that the address generator
+   clears its credits.
+3. A withheld load counts as no grant for the budget, the round-robin swap,
+   the grant notice, the latency and retirement. Its hart keeps the lane
+   claim, so that lane and the bank's load port stay unused in that cycle.
+4. The budget counts cycles with at least one standing grant. A frame runs
+   from one slot 0 to the next.
+5. Store data is selected in cycle 3 by the row slot registered with the
+   grant, not by the lane's issue pointer, which has already moved on. A row
+   slot freed at the end of cycle ``g`` can be written again at the end of
+   cycle ``g + 1`` when a row sent on an older credit is placed in it, so the
+   slot is not kept until cycle 5 in general. This is safe because the store
+   data is read in cycle ``g + 1``, and the model reaches this case.
+6. A request for the node is answered ``busy`` from the start of a transfer
+   until its response has been sent and the synchronized acknowledge is low.
+7. A shadow write held by a pending commit is not captured. The core side
+   reads the bundle in the cycle in which it applies the write.
+8. A ring reset loses the response of a transfer in flight, and the core
+   side can still apply that transfer in the next two core cycles through its
+   synchronizer. The sentence "a transfer that the core side has already
+   applied stays applied" should cover this case.
+9. The crossing relies on the ring reset holding the ring node for at least
+   one ring clock edge and on three or four core edges per ring edge. A ring
+   reset released without any ring edge lets the ring side see an
+   acknowledge without a request.
+10. Every pending element is granted once requests stop only if every safety
+    hart with pending rows owns a valid slot and has a nonzero budget. With a
+    budget of 0 its rows never retire and its credits never return.
+11. Under continuous traffic, the late change can withhold a safety hart's
+    mailbox load in every slot it owns, as stated in the design review. The
+    models do not bound this delay.
+
+Tests for the testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ===================================================================================
+case                                        test
+==========================================  ===================================================================================
+write applied twice across a core reset     core reset one cycle after the core side acknowledges a ring write: no second write, response ``core reset`` or ``done``, exactly once
+response captured while it changes          two-cycle core reset right after the acknowledge rises, ring clock phase swept: one clean response per request
+wait after a core reset                     ring write held high through a core reset: no access and no acknowledge in the 8 core cycles after the reset ends
+ring reset in a transfer                    ring reset while a write is in the synchronizer: applied at most once, no response, next request answered
+credit timing                               two rows of one hart retiring in cycle 2: ``west_credit`` pulses in cycles 3 and 4
+credits across a core reset                 core reset with rows and credits in flight: ``west_credit`` high in the first ``QUEUE_ROWS`` cycles, no row without credit
+withheld load                               ECO revision, safety load and best-effort store to one word in one cycle: no grant notice, counter unchanged, lane idle, load granted in the next owned slot
+store data after retirement                 last store of a row granted, new row of the same hart written into that slot the next cycle: memory holds the old row's data
+two stores of one row to one word           store row with lanes 0 and 1 to one word, then a load of the same hart: returns lane 1's data
+load behind an older store                  store row then load row of one hart to one bank: the load waits for the store and returns its data
+budget exhaustion                           budget 1 and two owned slots: the second owned slot goes to the best-effort harts
+shadow write after ``COMMIT``               shadow write right after ``COMMIT``, mid-frame: not acknowledged until slot 0, then applied and answered
+==========================================  ===================================================================================
+
+What is left out
+~~~~~~~~~~~~~~~~
+
+The ``north_tick`` input is not modelled, so the frame restarts only by
+wrapping. The east grant notice and the return path after the macro read are
+a fixed delay without stalls and are not modelled, so lane order is checked
+at the grant. Each bank holds a single word, so the late change's row compare
+always matches. The load data of a same-word load and store of different
+harts in one cycle is unspecified in the base revision and is not checked.
+Collisions of three harts at once and rows with more than three elements in
+flight are not reached at this size. Ring reads, words for other nodes, the
+latency monitor and the row-without-credit error path are not modelled.
+
