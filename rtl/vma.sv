@@ -51,13 +51,16 @@ module vma #(
   logic [255:0]            lane_older;
   logic [287:0]            lane_row;
   logic [1151:0]           lane_data;
-  logic [31:0]             lane_grant;
+  logic [31:0]             store_grant;
+  logic [31:0]             load_ready;
   logic [3:0]              complete;
   logic [31:0]             latency;
 
   logic                    frame_restart;
   logic [95:0]             slot_table;
   logic [11:0]             budget;
+  logic [2:0]              entry_zero_next;
+  logic [11:0]             budget_next;
   logic                    commit_pending;
   logic [31:0]             store_win;
   logic [31:0]             load_win;
@@ -138,7 +141,9 @@ module vma #(
       .store_lanes(store_lanes[64*hart +: 64]),
       .lane_older(lane_older[64*hart +: 64]),
       .lane_row(lane_row[72*hart +: 72]),
-      .lane_grant(lane_grant[8*hart +: 8]),
+      .store_grant(store_grant[8*hart +: 8]),
+      .load_ready(load_ready[8*hart +: 8]),
+      .load_commit(load_commit),
       .retire_rows(retire_rows[QUEUE_ROWS*hart +: QUEUE_ROWS]),
       .retire_any(retire_any[hart]),
       .complete(complete[hart]),
@@ -167,12 +172,15 @@ module vma #(
     .north_tick(north_tick),
     .slot_table(slot_table),
     .budget(budget),
+    .entry_zero_next(entry_zero_next),
+    .budget_next(budget_next),
     .frame_restart(frame_restart),
     .load_lanes(load_lanes),
     .load_banks(load_banks),
     .store_lanes(store_lanes),
     .lane_older(lane_older),
-    .lane_grant(lane_grant),
+    .store_grant(store_grant),
+    .load_ready(load_ready),
     .store_win(store_win),
     .load_win(load_win),
     .load_pick(load_pick),
@@ -238,6 +246,8 @@ module vma #(
     .frame_restart(frame_restart),
     .slot_table(slot_table),
     .budget(budget),
+    .entry_zero_next(entry_zero_next),
+    .budget_next(budget_next),
     .commit_pending(commit_pending),
     .lat_last(lat_last),
     .lat_max(lat_max),

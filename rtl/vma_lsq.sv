@@ -15,7 +15,9 @@ module vma_lsq #(
   output logic [63:0]           store_lanes,
   output logic [63:0]           lane_older,
   output logic [71:0]           lane_row,
-  input  logic [7:0]            lane_grant,
+  input  logic [7:0]            store_grant,
+  input  logic [7:0]            load_ready,
+  input  logic [7:0]            load_commit,
   output logic [QUEUE_ROWS-1:0] retire_rows,
   output logic                  retire_any,
   output logic                  complete,
@@ -72,6 +74,8 @@ module vma_lsq #(
   logic [7:0]           second_queued;
   logic [7:0]           new_queued;
 
+  logic [7:0]           lane_grant;
+  logic [7:0]           head_commit;
   logic [7:0]           head_eligible;
   logic [7:0]           second_eligible;
   logic [7:0]           new_eligible;
@@ -85,7 +89,8 @@ module vma_lsq #(
 
   logic [ROWS-1:0]      only_heads;
   logic [ROWS-1:0]      finished;
-  logic [ROWS-1:0]      busy;
+  logic [ROWS-1:0]      retire_ready;
+  logic [8*ROWS-1:0]    retire_lanes;
   logic [ROWS-1:0]      retire;
   logic [ROWS-1:0]      oldest;
   logic [ROWS-1:0]      completing;
@@ -313,12 +318,24 @@ module vma_lsq #(
     end
   end
 
-  // late selection by the lane grants
+  // Lane grants. A store grant arrives final, and a load grant needs the
+  // commit of its bank, which comes late.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      head_eligible[lane] = !head_queued[lane] && ((head_block[8*lane +: 8] & ~lane_grant) == 8'h00);
-      second_eligible[lane] = !second_queued[lane] && ((second_block[8*lane +: 8] & ~lane_grant) == 8'h00);
-      new_eligible[lane] = !new_queued[lane] && ((new_block[8*lane +: 8] & ~lane_grant) == 8'h00);
+      head_commit[lane] = |(head_bank[8*lane +: 8] & load_commit);
+      lane_grant[lane] = store_grant[lane] || (load_ready[lane] && head_commit[lane]);
+    end
+  end
+
+  // A head that blocks an element sits in the element's bank, so of all the
+  // commits only that bank's can still turn it into a grant. Each element
+  // checks its blockers against the lane grants as that one bit makes them,
+  // which leaves a short path from the commit.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      head_eligible[lane] = !head_queued[lane] && ((head_block[8*lane +: 8] & ~(store_grant | (load_ready & {8{head_commit[lane]}}))) == 8'h00);
+      second_eligible[lane] = !second_queued[lane] && ((second_block[8*lane +: 8] & ~(store_grant | (load_ready & {8{|(second_bank[8*lane +: 8] & load_commit)}}))) == 8'h00);
+      new_eligible[lane] = !new_queued[lane] && ((new_block[8*lane +: 8] & ~(store_grant | (load_ready & {8{|(write_bank[8*lane +: 8] & load_commit)}}))) == 8'h00);
       keep_head[lane] = head_valid[lane] && !lane_grant[lane];
       take_second[lane] = second_valid[lane] && lane_grant[lane];
       take_new[lane] = writing && write_active[lane] && !keep_head[lane] && !take_second[lane];
@@ -354,25 +371,23 @@ module vma_lsq #(
   end
 
   // A row finishes in this cycle when every pending element is a lane head
-  // and is granted. The first term comes from registered state, so only the
-  // grant check follows the grant.
+  // and is granted. A row retires when it and every older valid row finish,
+  // which is one check of the lane grants against the pending lanes of all
+  // those rows. Only that check follows the grant.
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       only_heads[row] = (waiting[8*row +: 8] == 8'h00);
       finished[row] = valid[row] && only_heads[row] && ((pending[8*row +: 8] & ~lane_grant) == 8'h00);
-      busy[row] = valid[row] && !finished[row];
       completing[row] = finished[row] && (|pending[8*row +: 8]);
-    end
-  end
-
-  // in-order retirement
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      retire[row] = finished[row];
+      retire_ready[row] = valid[row] && only_heads[row];
+      retire_lanes[8*row +: 8] = pending[8*row +: 8];
       for (int other = 0; other < ROWS; other++) begin
-        if (other != row && older[ROWS*other + row] && busy[other])
-          retire[row] = 1'b0;
+        if (other != row && older[ROWS*other + row] && valid[other]) begin
+          retire_ready[row] = retire_ready[row] && only_heads[other];
+          retire_lanes[8*row +: 8] = retire_lanes[8*row +: 8] | pending[8*other +: 8];
+        end
       end
+      retire[row] = retire_ready[row] && ((retire_lanes[8*row +: 8] & ~lane_grant) == 8'h00);
     end
   end
 

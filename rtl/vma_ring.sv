@@ -12,6 +12,8 @@ module vma_ring #(
   input  logic        frame_restart,
   output logic [95:0] slot_table,
   output logic [11:0] budget,
+  output logic [2:0]  entry_zero_next,
+  output logic [11:0] budget_next,
   output logic        commit_pending,
   input  logic [31:0] lat_last,
   input  logic [31:0] lat_max,
@@ -305,6 +307,10 @@ module vma_ring #(
 
   // commit at the end of the cycle before slot 0
   assign commit = frame_restart && commit_pending;
+
+  // what the active table holds after this edge, for the arbiter's next order
+  assign entry_zero_next = commit ? slot_shadow[2:0] : slot_table[2:0];
+  assign budget_next = commit ? budget_shadow : budget;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
