@@ -169,10 +169,14 @@ Frame, budgets and credits
 --------------------------
 
 The frame has 32 slots of one core cycle. Each entry of the active slot
-table holds an owner hart and a valid bit. The entry of the coming slot is
-loaded into a register one cycle ahead, which keeps the 32:1 selection out
-of the grant loop. When a commit takes effect at that edge, the register
-loads entry 0 of the shadow table instead. Each safety hart has a budget of 0
+table holds an owner hart and a valid bit. The hart order of the coming cycle is
+formed a cycle ahead from the next slot's entry, and registered in copies
+near the lanes and banks that read it. It is prepared for each outcome of
+the current cycle's budget charge and round-robin swap, which only select
+among the prepared orders at the registers. This keeps the 32:1 table
+selection and the order's fan-out out of the grant loop. When a commit takes
+effect at the frame edge, the order of slot 0 is formed from the new table's
+entry 0 and budgets. Each safety hart has a budget of 0
 to 32 owned slots per frame. Its counter loads the budget at every slot 0,
 and every cycle in which the owner receives any grant costs one, however many
 ports it is granted. The owner check reads only whether the registered
