@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module vma_model #(
-  parameter int QUEUE_ROWS = 4,
+  parameter int QUEUE_ROWS = 3,
   parameter logic [3:0] RING_NODE = 4'd1
 ) (
   input  logic         clk,
@@ -125,14 +125,14 @@ module vma_model #(
   logic [3:0] overrun;
 
   // pipeline after the grant
-  logic       load_issue_valid [LANES];
-  logic [1:0] load_issue_hart  [LANES];
-  logic [2:0] load_issue_bank  [LANES];
-  logic [8:0] load_issue_row   [LANES];
-  logic       store_issue_valid [BANKS];
-  logic [8:0] store_issue_row   [BANKS];
-  logic [31:0] store_issue_data [BANKS];
-  logic [3:0] store_issue_strb  [BANKS];
+  logic       load_granted_valid [LANES];
+  logic [1:0] load_granted_hart  [LANES];
+  logic [2:0] load_granted_bank  [LANES];
+  logic [8:0] load_granted_row   [LANES];
+  logic       store_granted_valid [BANKS];
+  logic [8:0] store_granted_row   [BANKS];
+  logic [31:0] store_granted_data [BANKS];
+  logic [3:0] store_granted_strb  [BANKS];
 
   logic        read_valid [2][LANES];
   logic [1:0]  read_hart  [2][LANES];
@@ -176,7 +176,7 @@ module vma_model #(
     return address[11:3];
   endfunction
 
-  // a lane head may issue when no older pending element of its hart uses its bank,
+  // a lane head may be granted when no older pending element of its hart uses its bank,
   // except that a load may pass an older load
   function automatic logic eligible(int hart, int row, int lane);
     logic [2:0] bank;
@@ -224,10 +224,10 @@ module vma_model #(
   task automatic core_reset_state();
     // stores already granted may or may not reach the macro
     for (int b = 0; b < BANKS; b++)
-      if (store_issue_valid[b])
+      if (store_granted_valid[b])
         for (int k = 0; k < 4; k++)
-          if (store_issue_strb[b][k])
-            memory_known[b][store_issue_row[b]][8*k +: 8] = 8'h00;
+          if (store_granted_strb[b][k])
+            memory_known[b][store_granted_row[b]][8*k +: 8] = 8'h00;
 
     ingress_valid = 1'b0;
     for (int h = 0; h < 4; h++) begin
@@ -262,7 +262,7 @@ module vma_model #(
     round_robin_first = 2'd2;
 
     for (int l = 0; l < LANES; l++) begin
-      load_issue_valid[l] = 1'b0;
+      load_granted_valid[l] = 1'b0;
       for (int k = 0; k < 2; k++) begin
         read_valid[k][l] = 1'b0;
         read_hart[k][l] = '0;
@@ -271,7 +271,7 @@ module vma_model #(
       end
     end
     for (int b = 0; b < BANKS; b++)
-      store_issue_valid[b] = 1'b0;
+      store_granted_valid[b] = 1'b0;
 
     // the request synchronizer restarts at 1, and the core side leaves the crossing
     // alone for eight cycles so that a request cut by the reset is seen as stale
@@ -374,26 +374,26 @@ module vma_model #(
 
       // bank read and write, one cycle after the grant
       for (int l = 0; l < LANES; l++) begin
-        read_valid[0][l] = load_issue_valid[l];
-        read_hart[0][l] = load_issue_hart[l];
+        read_valid[0][l] = load_granted_valid[l];
+        read_hart[0][l] = load_granted_hart[l];
         read_data[0][l] = '0;
         read_known[0][l] = '0;
-        if (load_issue_valid[l]) begin
-          automatic int b = load_issue_bank[l];
-          automatic int w = load_issue_row[l];
+        if (load_granted_valid[l]) begin
+          automatic int b = load_granted_bank[l];
+          automatic int w = load_granted_row[l];
           read_data[0][l] = memory[b][w];
           read_known[0][l] = memory_known[b][w];
           // a store to the same word at the same edge leaves the read undefined
-          if (store_issue_valid[b] && store_issue_row[b] == load_issue_row[l])
+          if (store_granted_valid[b] && store_granted_row[b] == load_granted_row[l])
             read_known[0][l] = '0;
         end
       end
       for (int b = 0; b < BANKS; b++)
-        if (store_issue_valid[b])
+        if (store_granted_valid[b])
           for (int k = 0; k < 4; k++)
-            if (store_issue_strb[b][k]) begin
-              memory[b][store_issue_row[b]][8*k +: 8] = store_issue_data[b][8*k +: 8];
-              memory_known[b][store_issue_row[b]][8*k +: 8] = 8'hFF;
+            if (store_granted_strb[b][k]) begin
+              memory[b][store_granted_row[b]][8*k +: 8] = store_granted_data[b][8*k +: 8];
+              memory_known[b][store_granted_row[b]][8*k +: 8] = 8'hFF;
             end
 
       // lane heads
@@ -440,7 +440,7 @@ module vma_model #(
       // store ports
       for (int b = 0; b < BANKS; b++) begin
         automatic logic done = 1'b0;
-        store_issue_valid[b] = 1'b0;
+        store_granted_valid[b] = 1'b0;
         for (int k = 0; k < order_length && !done; k++) begin
           automatic int h = order[k];
           for (int l = 0; l < LANES && !done; l++) begin
@@ -449,10 +449,10 @@ module vma_model #(
               done = 1'b1;
               granted[h][r][l] = 1'b1;
               hart_granted[h] = 1'b1;
-              store_issue_valid[b] = 1'b1;
-              store_issue_row[b] = row_of(queue_addr[h][r][l]);
-              store_issue_data[b] = queue_data[h][r][l];
-              store_issue_strb[b] = queue_strb[h][r][l];
+              store_granted_valid[b] = 1'b1;
+              store_granted_row[b] = row_of(queue_addr[h][r][l]);
+              store_granted_data[b] = queue_data[h][r][l];
+              store_granted_strb[b] = queue_strb[h][r][l];
             end
           end
         end
@@ -460,7 +460,7 @@ module vma_model #(
 
       // load ports, oldest candidate of the first hart
       for (int l = 0; l < LANES; l++)
-        load_issue_valid[l] = 1'b0;
+        load_granted_valid[l] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         automatic logic done = 1'b0;
         for (int k = 0; k < order_length && !done; k++) begin
@@ -479,18 +479,18 @@ module vma_model #(
             done = 1'b1;
             granted[h][best_row][best_lane] = 1'b1;
             hart_granted[h] = 1'b1;
-            load_issue_valid[best_lane] = 1'b1;
-            load_issue_hart[best_lane] = 2'(h);
-            load_issue_bank[best_lane] = 3'(b);
-            load_issue_row[best_lane] = row_of(queue_addr[h][best_row][best_lane]);
+            load_granted_valid[best_lane] = 1'b1;
+            load_granted_hart[best_lane] = 2'(h);
+            load_granted_bank[best_lane] = 3'(b);
+            load_granted_row[best_lane] = row_of(queue_addr[h][best_row][best_lane]);
           end
         end
       end
 
       // grant notice
       for (int l = 0; l < LANES; l++) begin
-        east_grant_valid[l] = load_issue_valid[l];
-        east_grant_hart[2*l +: 2] = load_issue_valid[l] ? load_issue_hart[l] : 2'd0;
+        east_grant_valid[l] = load_granted_valid[l];
+        east_grant_hart[2*l +: 2] = load_granted_valid[l] ? load_granted_hart[l] : 2'd0;
       end
 
       // completion, latency and retirement

@@ -6,6 +6,7 @@ module vma_tb;
   localparam int QUEUE_ROWS = 3;
   localparam logic [3:0] RING_NODE = 4'd1;
   localparam int RING_WAIT_CYCLES = 400;
+  localparam int PER_HART_ROWS = (QUEUE_ROWS < 4) ? QUEUE_ROWS : 4;
 
   real   period_ns = 12.5;
   real   ring_period_ns = 40.0;
@@ -249,7 +250,7 @@ module vma_tb;
 
   // test program
   class Bench;
-    // shared with forked processes, which would otherwise work on copies
+    // flags for forked processes, which would otherwise work on copies
     bit ring_busy;
     bit ring_done;
     bit ticking;
@@ -354,6 +355,14 @@ module vma_tb;
       while (sent_log[r.hart].size() == already_sent)
         step();
       sent_cycle = sent_log[r.hart][already_sent];
+    endtask
+
+    // a row sent before its credit has arrived, into a slot that is already free; the
+    // address generator then spends the credit when it comes
+    task send_early(Row r, output longint sent_cycle);
+      r.no_credit = 1'b1;
+      send_row(r, sent_cycle);
+      credits[r.hart] = credits[r.hart] - 1;
     endtask
 
     task wait_idle(int limit = 20000);
@@ -523,6 +532,8 @@ module vma_tb;
       longint sent;
       longint window_start, window_end;
       int accepted = 0;
+      int window;
+      int expected_rows;
       real rate;
 
       for (int n = 0; n < 400; n++)
@@ -537,8 +548,10 @@ module vma_tb;
       rate = real'(accepted) / real'(window_end - window_start + 1);
       $display("single hart: %0d rows in %0d cycles, %0.3f rows per cycle", accepted,
                window_end - window_start + 1, rate);
-      if (accepted * 4 != (window_end - window_start + 1) * ((QUEUE_ROWS < 4) ? QUEUE_ROWS : 4))
-        fail($sformatf("single-hart rate %0.3f rows per cycle", rate));
+      window = int'(window_end - window_start + 1);
+      expected_rows = window * PER_HART_ROWS / 4;
+      if (accepted != expected_rows)
+        fail($sformatf("single hart sent %0d rows in %0d cycles, expected %0d", accepted, window, expected_rows));
       wait_idle();
 
       // every load row of the stream came back after exactly six cycles
@@ -664,34 +677,46 @@ module vma_tb;
       if (load_index(3, 1, sent_b) < 0 || load_log[load_index(3, 1, sent_b)].data != 32'h4444_4444)
         fail("same-word stores, lane 5 data did not stay");
 
-      // a store that is not yet at its lane head still holds back a younger load of its bank
-      for (int bank = 0; bank < 8; bank++) begin
-        for (int h = 0; h < 4; h++) begin
-          push_row(conflict_row(h, 1'b0, (bank + 1) % 8, 9'h100 + 9'(16 * h)));
-          r = make_row(h, 1'b1);
-          r.set(7, {9'h180 + 9'(8 * h + bank), 3'(bank)}, 32'hD000_0000 + 32'(256 * h + bank));
-          push_row(r);
-          r = make_row(h, 1'b0);
-          r.set(0, {9'h180 + 9'(8 * h + bank), 3'(bank)});
-          push_row(r);
+      // a store that is not yet at its lane head still holds back a younger load of its
+      // bank, first with all harts at once and then with each hart alone
+      for (int pass = 0; pass < 5; pass++)
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int h = 0; h < 4; h++) begin
+            if (pass != 0 && h != pass - 1)
+              continue;
+            // alone, a safety hart starts where its first grant falls in a slot that it owns
+            if (pass != 0 && h < 2)
+              while (current_slot() % 4 != (h + 2) % 4)
+                step();
+            push_row(conflict_row(h, 1'b0, (bank + 1) % 8, 9'h100 + 9'(16 * h)));
+            r = make_row(h, 1'b1);
+            r.set(7, {9'h180 + 9'(8 * h + bank), 3'(bank)}, 32'hD000_0000 + 32'(256 * h + bank + 16 * pass));
+            push_row(r);
+            r = make_row(h, 1'b0);
+            r.set(0, {9'h180 + 9'(8 * h + bank), 3'(bank)});
+            push_row(r);
+          end
+          wait_idle();
+          for (int h = 0; h < 4; h++) begin
+            automatic int last = -1;
+            if (pass != 0 && h != pass - 1)
+              continue;
+            foreach (load_log[k])
+              if (load_log[k].hart == h && load_log[k].lane == 0)
+                last = k;
+            if (last < 0 || load_log[last].data != 32'hD000_0000 + 32'(256 * h + bank + 16 * pass))
+              fail($sformatf("hart %0d bank %0d load passed an older store", h, bank));
+            if (pass == 0)
+              ring_read(8'h50 + 8'(h), latency);
+          end
         end
-        wait_idle();
-        for (int h = 0; h < 4; h++) begin
-          automatic int last = -1;
-          foreach (load_log[k])
-            if (load_log[k].hart == h && load_log[k].lane == 0)
-              last = k;
-          if (last < 0 || load_log[last].data != 32'hD000_0000 + 32'(256 * h + bank))
-            fail($sformatf("hart %0d bank %0d load passed an older store", h, bank));
-          ring_read(8'h50 + 8'(h), latency);
-        end
-      end
 
       // two rows of one hart complete together, and the larger latency counts; in the
-      // second pass a short row ahead of them puts the younger one in the lower row slot
-      for (int pass = 0; pass < 2; pass++)
+      // second pass a short row ahead of them puts the younger one in the lower row slot,
+      // and in the third a short row between them puts the younger one two slots higher
+      for (int pass = 0; pass < 3; pass++)
         for (int h = 0; h < 4; h++) begin
-          automatic int reach = (h < 2) ? 2 : 3;
+          automatic int reach = (h < 2) ? 2 : (pass == 2) ? 4 : 3;
           automatic Row first = make_row(h, 1'b0);
           automatic Row second = make_row(h, 1'b0);
           automatic Row short_row = make_row(h, 1'b0);
@@ -702,18 +727,33 @@ module vma_tb;
           short_row.set(7, {9'h040, 3'd7});
           // a safety hart starts where its first grant falls in a slot that it owns
           if (h < 2)
-            while (current_slot() % 4 != (h + 3 - pass) % 4)
+            while (current_slot() % 4 != ((pass == 2) ? h : (h + 3 - pass) % 4))
               step();
-          if (pass == 1) begin
+          if (pass == 1)
             send_row(short_row, sent_b);
-            push_row(first);
-          end else begin
-            send_row(first, sent_a);
-          end
+          send_row(first, sent_a);
+          if (pass == 2)
+            push_row(short_row);
+          // a safety hart's second row comes a cycle later, so that the two latencies
+          // differ in more than their lowest bit
+          else if (h < 2)
+            step();
           push_row(second);
           wait_idle();
-          ring_expect(8'h50 + 8'(h), (h < 2) ? 16'd13 : 16'd8);
+          ring_expect(8'h50 + 8'(h), (pass == 2) ? ((h < 2) ? 16'd12 : 16'd9) : (h < 2) ? 16'd13 : 16'd8);
         end
+
+      // a row without active elements is not measured, alone or behind a slow row
+      for (int h = 0; h < 4; h++) begin
+        push_row(conflict_row(h, 1'b0, 6, 9'h060));
+        push_row(make_row(h, 1'b0));
+        wait_idle();
+        push_row(make_row(h, 1'b0));
+        wait_idle();
+        ring_read(8'h50 + 8'(h), latency);
+        if (h >= 2)
+          expect_equal("latency after rows without elements", 13, latency);
+      end
     endtask
 
     // grant and credit cycles of the safety harts, relative to slot 0
@@ -1092,6 +1132,7 @@ module vma_tb;
       logic [31:0] response;
       logic [15:0] data;
       longint sent;
+      Row r;
 
       ring_write(8'h01, 16'd0);
       ring_write(8'h40, 16'd3);
@@ -1116,8 +1157,10 @@ module vma_tb;
       #(period_ns / 4.0);
       rst_request = 1'b1;
 
-      // a row in the first cycle with west_req_ready high
-      push_row(unit_row(2, 1'b0, 12'hC80));
+      // a row in the first cycle with west_req_ready high, on the credit of that cycle
+      r = unit_row(2, 1'b0, 12'hC80);
+      r.no_credit = 1'b1;
+      push_row(r);
       // two edges for the synchronizer, and the register behind it
       step(2);
       if (dut_west_req_ready)
@@ -1129,6 +1172,8 @@ module vma_tb;
       for (int k = 0; k < QUEUE_ROWS; k++) begin
         expect_equal("credits after core reset", 15, dut_west_credit);
         step();
+        if (k == 0)
+          credits[2] = credits[2] - 1;
       end
       expect_equal("credit of the first row", 4, dut_west_credit);
       expect_equal("row in the first cycle", sent, sent_log[2][sent_log[2].size() - 1]);
@@ -1158,10 +1203,13 @@ module vma_tb;
       rst_request = 1'b0;
       step(3);
       rst_request = 1'b1;
-      push_row(unit_row(2, 1'b0, 12'hC80));
+      r = unit_row(2, 1'b0, 12'hC80);
+      r.no_credit = 1'b1;
+      push_row(r);
       if (dut_west_req_ready)
         fail("west_req_ready high in the cycle of a bypassed release");
       step(2);
+      credits[2] = credits[2] - 1;
       sent = sent_log[2][sent_log[2].size() - 1];
       expect_equal("row right after a bypassed reset", cycle - 1, sent);
       step(8);
@@ -1257,12 +1305,8 @@ module vma_tb;
         step();
       if (credits[2] != 0)
         fail("address generator still holds a credit");
-      extra = unit_row(2, 1'b0, 12'h300);
-      extra.no_credit = 1'b1;
-      send_row(extra, sent);
+      send_early(unit_row(2, 1'b0, 12'h300), sent);
       expect_equal("early row cycle", slow_sent + 9, sent);
-      // the pulse for the freed slot is now spent by this row
-      credits[2] = credits[2] - 1;
       step(2);
       expect_equal("no error for an early row", 0, dut_north_error);
       wait_idle();
@@ -1273,7 +1317,7 @@ module vma_tb;
       logic [11:0] pool [24];
       logic [15:0] data;
       logic [15:0] budget;
-      int rows = 2600;
+      int rows = 4000;
 
       void'($value$plusargs("rows=%d", rows));
       ring_done = 1'b0;
@@ -1283,12 +1327,12 @@ module vma_tb;
       for (int k = 0; k < 6; k++)
         pool[k] = {pool[0][11:3] + 9'(k), 3'd2};
 
-      // a random table, keeping one slot for each safety hart
-      for (int s = 2; s < 32; s++)
-        if ($urandom_range(0, 2) == 0)
-          ring_write(8'(s), 16'($urandom_range(0, 7)));
-      budget = 16'($urandom_range(1, 12));
-      ring_write(8'h40, 16'($urandom_range(1, 12)));
+      // runs of slots for each safety hart, so that it is granted in consecutive cycles,
+      // and a random second half
+      for (int s = 0; s < 32; s++)
+        ring_write(8'(s), (s < 8) ? 16'd4 : (s < 16) ? 16'd5 : 16'($urandom_range(0, 7)));
+      budget = 16'($urandom_range(4, 32));
+      ring_write(8'h40, 16'($urandom_range(4, 32)));
       ring_write(8'h41, budget);
       for (int h = 0; h < 4; h++)
         ring_write(8'h58 + 8'(h), 16'($urandom_range(8, 40)));
@@ -1302,8 +1346,8 @@ module vma_tb;
                                        8'h43, 8'h49, 8'h4A, 8'h50, 8'h53, 8'h55, 8'h56, 8'h59, 8'h5C, 8'h9C};
           while (ring_busy) begin
             case ($urandom_range(0, 5))
-              0: ring_write(8'($urandom_range(2, 31)), 16'($urandom_range(0, 7)));
-              1: ring_write(8'h40 + 8'($urandom_range(0, 1)), 16'($urandom_range(1, 12)));
+              0: ring_write(8'($urandom_range(16, 31)), 16'($urandom_range(0, 7)));
+              1: ring_write(8'h40 + 8'($urandom_range(0, 1)), 16'($urandom_range(4, 32)));
               2: ring_write(8'h48, 16'd0);
               default: ring_read(readable[$urandom_range(0, readable.size() - 1)], data);
             endcase
@@ -1322,7 +1366,7 @@ module vma_tb;
         if ($urandom_range(0, 2) != 0 || phase == 1) begin
           automatic Row r = make_row(hart, 1'($urandom_range(0, 1)));
           for (int l = 0; l < 8; l++) begin
-            automatic int kind = $urandom_range(0, 9);
+            automatic int kind = $urandom_range(0, 9) - ((phase == 1) ? 3 : 0);
             automatic logic [3:0] strb = (kind < 2) ? 4'h0 : (kind < 6) ? 4'hF : 4'($urandom_range(1, 15));
             r.set(l, pool[$urandom_range(0, words - 1)], $urandom(), strb);
           end
@@ -1438,11 +1482,8 @@ module vma_tb;
       for (int h = 0; h < 4; h++)
         credits[h] = 0;
     end else begin
-      for (int h = 0; h < 4; h++) begin
-        avail[h] = credits[h] + int'(ref_west_credit[h]);
-        if (avail[h] > QUEUE_ROWS)
-          bench.fail($sformatf("hart %0d holds %0d credits", h, avail[h]));
-      end
+      for (int h = 0; h < 4; h++)
+        avail[h] = credits[h];
       for (int k = 0; k < 4 && pick < 0; k++) begin
         automatic int h = safety_first ? k : (last_hart + 1 + k) % 4;
         if (row_queue[h].size() != 0 && (avail[h] > 0 || row_queue[h][0].no_credit))
@@ -1462,8 +1503,12 @@ module vma_tb;
         sent_log[pick].push_back(cycle);
         transfers++;
       end
-      for (int h = 0; h < 4; h++)
-        credits[h] = avail[h];
+      // a pulse counts from the next cycle, which makes the credit loop four cycles long
+      for (int h = 0; h < 4; h++) begin
+        credits[h] = avail[h] + int'(ref_west_credit[h]);
+        if (credits[h] > QUEUE_ROWS)
+          bench.fail($sformatf("hart %0d holds %0d credits", h, credits[h]));
+      end
     end
     bench_idle = ref_west_req_ready && !bench.rows_waiting();
     for (int h = 0; h < 4; h++)
