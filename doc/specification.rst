@@ -711,8 +711,10 @@ x 48 bits of scan flops (``sdfxtp_1``, 26.28 um2).
 ==============  ============  ==========
 
 The request crossbar is the largest block of logic. The customer's estimate
-is 39,000 cells. The first synthesis counts cells, and ``QUEUE_ROWS`` is then
-set to the value whose count comes nearest.
+is 39,000 cells. The first synthesis counted 62,947 cells at three rows,
+71,033 at four and 80,851 at five (runs/synthesis_size.rst), so
+``QUEUE_ROWS`` is 3. One hart then sustains three rows in four cycles, and
+the full rate needs two harts.
 
 Model checking
 --------------
