@@ -14,7 +14,7 @@ Parameters
 ==============  =======  ==========================================================
 parameter       default  meaning
 ==============  =======  ==========================================================
-``QUEUE_ROWS``  4        row slots per hart, 3 to 5
+``QUEUE_ROWS``  3        row slots per hart, 3 to 5
 ``RING_NODE``   1        4-bit node number that the ring node answers to
 ==============  =======  ==========================================================
 
@@ -320,7 +320,7 @@ sampled high.
 
 A core reset alone empties the queues and the pipeline, restores the default
 table and budgets, clears the monitors and status, and holds
-``west_req_ready`` low. The first cycle after the core reset ends is the
+``west_req_ready`` and ``west_credit`` low. The first cycle after the core reset ends is the
 first cycle with ``west_req_ready`` high, and is slot 0. In it the block
 accepts a row, and ``west_credit`` starts to return ``QUEUE_ROWS`` credits
 per hart, one per cycle, so that ``west_credit`` is ``4'b1111`` in the first

@@ -32,9 +32,8 @@ module vma_model #(
   input  logic [31:0]  south_ring_in_data,
   output logic         south_ring_out_valid,
   output logic [31:0]  south_ring_out_data,
-  // model only: bits of east_load_data and south_ring_out_data that the specification defines
-  output logic [255:0] east_load_known,
-  output logic [31:0]  south_ring_out_known
+  // model only: bits of east_load_data that the specification defines
+  output logic [255:0] east_load_known
 );
 
   localparam int LANES = 8;
@@ -236,7 +235,7 @@ module vma_model #(
         queue_pending[h][r] = '0;
         queue_active[h][r] = '0;
       end
-      credit_count[h] = QUEUE_ROWS - 1;
+      credit_count[h] = QUEUE_ROWS;
       monitor_valid[h] = 1'b0;
       monitor_latency[h] = '0;
       lat_last[h] = '0;
@@ -281,7 +280,7 @@ module vma_model #(
     core_running = 1'b0;
     request_held = 1'b0;
 
-    west_credit = 4'b1111;
+    west_credit = '0;
     east_grant_valid = '0;
     east_grant_hart = '0;
     east_load_valid = '0;
@@ -348,6 +347,13 @@ module vma_model #(
       request_sync = request_meta;
       request_meta = xfer_req;
     end
+    // first cycle with west_req_ready high, the first of the credits after a reset
+    if (core_reset_n && !west_req_ready)
+      for (int h = 0; h < 4; h++) begin
+        west_credit[h] = credit_count[h] > 0;
+        if (credit_count[h] > 0)
+          credit_count[h]--;
+      end
     if (core_reset_n && west_req_ready) begin
       automatic int head [4][LANES];
       automatic logic head_eligible [4][LANES];
@@ -635,17 +641,11 @@ module vma_model #(
     return {1'b1, request[30], status, request[27:16], request[30] ? request[15:0] : data};
   endfunction
 
-  // the data field of a read that was not performed is not defined
-  function automatic logic [31:0] known_of(logic [31:0] word);
-    return (!word[30] && word[29:28] != 2'd0) ? 32'hFFFF_0000 : 32'hFFFF_FFFF;
-  endfunction
-
   always @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       in_valid = 1'b0;
       south_ring_out_valid = 1'b0;
       south_ring_out_data = '0;
-      south_ring_out_known = '1;
       running_meta = 1'b1;
       running_seen = 1'b1;
       ack_meta = 1'b1;
@@ -660,7 +660,6 @@ module vma_model #(
 
       // output word
       south_ring_out_valid = 1'b0;
-      south_ring_out_known = '1;
       if (in_valid) begin
         south_ring_out_valid = 1'b1;
         if (in_word[31] || in_word[27:24] != RING_NODE)
@@ -675,13 +674,10 @@ module vma_model #(
           unanswered = 1'b1;
           request_word = in_word;
         end
-        if (south_ring_out_valid)
-          south_ring_out_known = known_of(south_ring_out_data);
       end
       if (!south_ring_out_valid && response_ready) begin
         south_ring_out_valid = 1'b1;
         south_ring_out_data = response_word;
-        south_ring_out_known = known_of(response_word);
         response_ready = 1'b0;
         unanswered = 1'b0;
       end

@@ -62,7 +62,6 @@ module vma_tb;
   logic [8:0]   ref_north_scan_out;
   logic         ref_south_ring_out_valid;
   logic [31:0]  ref_south_ring_out_data;
-  logic [31:0]  ref_south_ring_out_known;
 
   vma dut (
     .clk                  (clk),
@@ -127,8 +126,7 @@ module vma_tb;
     .south_ring_in_data   (south_ring_in_data),
     .south_ring_out_valid (ref_south_ring_out_valid),
     .south_ring_out_data  (ref_south_ring_out_data),
-    .east_load_known      (ref_east_load_known),
-    .south_ring_out_known (ref_south_ring_out_known)
+    .east_load_known      (ref_east_load_known)
   );
 
   // bookkeeping
@@ -141,6 +139,17 @@ module vma_tb;
   bit     checking = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // the core side's acknowledge is not on the ports, so the model's tells which
+  // reset delays of a sweep landed right after it
+  longint model_ack_rise = -1;
+  logic   model_ack_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (model.xfer_ack && !model_ack_last)
+      model_ack_rise = cycle;
+    model_ack_last = model.xfer_ack;
+  end
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   function automatic void mismatch(string what, logic [255:0] expected, logic [255:0] seen);
@@ -238,6 +247,7 @@ module vma_tb;
 
   logic [31:0] ring_tx [$];
   ring_event_t ring_rx [$];
+  ring_event_t design_ring_rx [$];
 
   logic [31:0] ring_requests [$];
   logic [31:0] ring_responses [$];
@@ -254,6 +264,7 @@ module vma_tb;
     bit ring_busy;
     bit ring_done;
     bit ticking;
+    longint reset_cycle;
 
     task step(int count = 1);
       repeat (count) @(posedge clk);
@@ -426,11 +437,23 @@ module vma_tb;
         fail($sformatf("write %02h response data %04h", address, response[15:0]));
     endtask
 
+    // checks the model's response and the design's own word
     task ring_expect(logic [7:0] address, logic [15:0] expected);
       logic [15:0] data;
+      int seen;
       ring_read(address, data);
       if (data != expected)
         fail($sformatf("register %02h reads %04h, expected %04h", address, data, expected));
+      seen = -1;
+      for (int k = design_ring_rx.size() - 1; k >= 0 && seen < 0; k--)
+        if (design_ring_rx[k].word[31:30] == 2'd2 && design_ring_rx[k].word[23:16] == address)
+          seen = k;
+      if (seen < 0)
+        fail($sformatf("design did not answer the read of register %02h", address));
+      else if (design_ring_rx[seen].word[15:0] != expected)
+        fail($sformatf("design: register %02h reads %04h, expected %04h", address,
+                       design_ring_rx[seen].word[15:0], expected));
+      design_ring_rx.delete();
     endtask
 
     // the commit takes effect at the next slot 0
@@ -448,6 +471,7 @@ module vma_tb;
     task core_reset(int cycles);
       step();
       rst_request = 1'b0;
+      reset_cycle = cycle;
       for (int h = 0; h < 4; h++)
         row_queue[h].delete();
       step(cycles);
@@ -743,6 +767,28 @@ module vma_tb;
           ring_expect(8'h50 + 8'(h), (pass == 2) ? ((h < 2) ? 16'd12 : 16'd9) : (h < 2) ? 16'd13 : 16'd8);
         end
 
+      // Two rows of a safety hart complete together with latencies 10 and 9, which
+      // differ in two bits. In the second pass a short row ahead of them holds the
+      // lowest row slot, so that they sit in the two higher ones.
+      for (int pass = 0; pass < 2; pass++)
+        for (int h = 0; h < 2; h++) begin
+          automatic Row first = make_row(h, 1'b0);
+          automatic Row second = make_row(h, 1'b0);
+          automatic Row short_row = make_row(h, 1'b0);
+          first.set(0, {9'h020, 3'd0});
+          first.set(1, {9'h021, 3'd0});
+          second.set(4, {9'h030, 3'd1});
+          short_row.set(7, {9'h040, 3'd7});
+          while (current_slot() % 4 != (h + 2 - pass) % 4)
+            step();
+          if (pass == 1)
+            send_row(short_row, sent_b);
+          send_row(first, sent_a);
+          send_row(second, sent_b);
+          wait_idle();
+          ring_expect(8'h50 + 8'(h), 16'd10);
+        end
+
       // a row without active elements is not measured, alone or behind a slow row
       for (int h = 0; h < 4; h++) begin
         push_row(conflict_row(h, 1'b0, 6, 9'h060));
@@ -819,30 +865,33 @@ module vma_tb;
             fail($sformatf("hart 0 granted in slot %0d", slot_log[grant_log[k].cycle - 1]));
       expect_equal("hart 0 notices", 8, notices_between(0, sent, cycle));
 
-      // a budget of 2 for hart 0, and hart 2 takes the slots it leaves
-      ring_write(8'h40, 16'd2);
-      commit_and_wait();
-      ring_expect(8'h42, 16'd2);
-      ring_expect(8'h43, 16'd8);
-      for (int n = 0; n < 4; n++)
-        push_row(conflict_row(0, 1'b0, 0, 9'h040 + 9'(8 * n)));
-      for (int n = 0; n < 24; n++)
-        push_row(conflict_row(2, 1'b0, 0, 9'h080 + 9'(8 * (n % 4))));
-      while (current_slot() != 0)
-        step();
-      step(32);
-      frame_start = cycle;
-      step(66);
-      owner_grants = notice_cycles_between(0, frame_start + 1, frame_start + 64);
-      other_grants = notice_cycles_between(2, frame_start + 1, frame_start + 64);
-      $display("two frames at budget 2: hart 0 granted in %0d cycles, hart 2 in %0d", owner_grants, other_grants);
-      expect_equal("hart 0 grant cycles in two frames", 4, owner_grants);
-      expect_equal("hart 2 grant cycles in two frames", 60, other_grants);
-      for (int k = 0; k < 2; k++) begin
-        expect_equal("hart 0 granted in slot 0", 1, notices_between(0, frame_start + 32 * k + 1, frame_start + 32 * k + 1));
-        expect_equal("hart 0 granted in slot 4", 1, notices_between(0, frame_start + 32 * k + 5, frame_start + 32 * k + 5));
+      // budgets of 2 and 1 for hart 0, and hart 2 takes the owned slots that it leaves
+      for (int budget = 2; budget > 0; budget--) begin
+        ring_write(8'h40, 16'(budget));
+        commit_and_wait();
+        ring_expect(8'h42, 16'(budget));
+        ring_expect(8'h43, 16'd8);
+        for (int n = 0; n < 2 * budget; n++)
+          push_row(conflict_row(0, 1'b0, 0, 9'h040 + 9'(8 * n)));
+        for (int n = 0; n < 24; n++)
+          push_row(conflict_row(2, 1'b0, 0, 9'h080 + 9'(8 * (n % 4))));
+        while (current_slot() != 0)
+          step();
+        step(32);
+        frame_start = cycle;
+        step(66);
+        owner_grants = notice_cycles_between(0, frame_start + 1, frame_start + 64);
+        other_grants = notice_cycles_between(2, frame_start + 1, frame_start + 64);
+        $display("two frames at budget %0d: hart 0 granted in %0d cycles, hart 2 in %0d", budget, owner_grants, other_grants);
+        expect_equal("hart 0 grant cycles in two frames", 2 * budget, owner_grants);
+        expect_equal("hart 2 grant cycles in two frames", 64 - 2 * budget, other_grants);
+        for (int k = 0; k < 2; k++) begin
+          expect_equal("hart 0 granted in slot 0", 1, notices_between(0, frame_start + 32 * k + 1, frame_start + 32 * k + 1));
+          expect_equal("hart 0 granted in slot 4", budget - 1, notices_between(0, frame_start + 32 * k + 5, frame_start + 32 * k + 5));
+          expect_equal("hart 2 granted in slot 4", 2 - budget, notices_between(2, frame_start + 32 * k + 5, frame_start + 32 * k + 5));
+        end
+        wait_idle();
       end
-      wait_idle();
 
       // a budget of 1 stretches two conflicted rows over sixteen frames, past the latency range
       ring_write(8'h40, 16'd1);
@@ -892,6 +941,34 @@ module vma_tb;
       for (int l = 0; l < 8; l++)
         expect_equal($sformatf("hart 2 lane %0d", l), sent_a + 4, notice_cycle(2, l, sent_a));
       wait_idle();
+
+      // The owner's head on one lane is granted in slot 24, and the load behind it on
+      // that lane moves up while an older store of its bank on another lane still
+      // waits, until slot 25 in the first case and for a lower lane in the second.
+      // The load is granted only after that store.
+      for (int k = 0; k < 2; k++) begin
+        automatic int lane = (k == 0) ? 0 : 5;
+        automatic int other = (k == 0) ? 1 : 2;
+        while (current_slot() != 17)
+          step();
+        r = make_row(1, 1'b1);
+        r.set(lane, {9'h0E0, (k == 0) ? 3'd2 : 3'd6}, 32'h1234_5678);
+        r.set(other, {9'h0E1, 3'd2}, 32'hCAFE_0001 + 32'(k));
+        if (k == 1)
+          r.set(0, {9'h0E2, 3'd2}, 32'h0BAD_0000);
+        send_row(r, sent_a);
+        r = make_row(1, 1'b0);
+        r.set(lane, {9'h0E1, 3'd2});
+        send_row(r, sent_b);
+        wait_idle();
+        begin
+          automatic longint notice = notice_cycle(1, lane, sent_b);
+          automatic int index = load_index(1, lane, sent_b);
+          expect_equal("slot of the load behind a store on another lane", 26, (notice < 0) ? -1 : slot_log[notice - 1]);
+          if (index < 0 || load_log[index].data != 32'hCAFE_0001 + 32'(k))
+            fail($sformatf("lane %0d load moved past an older store of its bank on lane %0d", lane, other));
+        end
+      end
 
       // the slot owner keeps lanes that it cannot use in this cycle
       for (int k = 0; k < 2; k++) begin
@@ -1057,14 +1134,29 @@ module vma_tb;
       for (int offset = 0; offset < 32 && held == 0; offset += 3) begin
         automatic int held_before = model.held_writes;
         automatic logic [15:0] value = 16'(4 + offset % 4);
+        automatic longint committed;
+        automatic longint answered = -1;
         while (current_slot() != offset)
           step();
         ring_write(8'h48, 16'd0);
+        committed = cycle;
+        design_ring_rx.delete();
         ring_write(8'h07, value);
+        foreach (design_ring_rx[k])
+          if (design_ring_rx[k].word[31:30] == 2'd3 && design_ring_rx[k].word[23:16] == 8'h07)
+            answered = design_ring_rx[k].cycle;
         ring_expect(8'h49, 16'd0);
         ring_expect(8'h07, value);
         if (model.held_writes != held_before) begin
+          automatic longint frame_edge = committed;
           held = 1;
+          while (frame_edge < answered && slot_log[frame_edge] != 0)
+            frame_edge++;
+          // applied in slot 0, and its acknowledge then passes two ring_clk stages
+          if (frame_edge >= answered || answered - frame_edge < 6)
+            fail($sformatf("held shadow write answered in cycle %0d, slot 0 in cycle %0d", answered, frame_edge));
+          $display("shadow write after COMMIT at slot %0d answered %0d cycles after slot 0",
+                   offset, answered - frame_edge);
           ring_expect(8'h27, shadow);
         end
         shadow = value;
@@ -1126,6 +1218,74 @@ module vma_tb;
         for (int h = 0; h < 4; h++)
           push_row((n + h) % 3 == 0 ? conflict_row(h, n % 2, (n + h) % 8, 9'h100 + 9'(8 * (n % 4)), 32'(n))
                                     : unit_row(h, n % 2, 12'hC00 + 12'(64 * h + 8 * (n % 8)), 32'(n)));
+    endtask
+
+    // A ring request is taken by the node, and a core reset follows after each delay
+    // of the sweep, at each of the five phases of ring_clk against clk. Every request
+    // gets exactly one response, and a write that the core applied before the reset is
+    // never applied again after it.
+    task reset_after_acknowledge(bit write, logic [7:0] address, logic [15:0] value,
+                                 logic [15:0] reset_value, int length, string what);
+      logic [31:0] request;
+      logic [31:0] response;
+      int answered [4];
+      int hits [$];
+      int outcomes [$];
+      logic [31:0] answers [$];
+
+      answered = '{0, 0, 0, 0};
+      for (int phase = 0; phase < 5; phase++)
+        for (int delay = 3; delay < 13; delay++) begin
+          automatic longint issued;
+          if (!write)
+            ring_write(address, value);
+          request = ring_word(write, RING_NODE, address, write ? value : 16'd0);
+          ring_step();
+          while (ring_cycle % 5 != phase)
+            ring_step();
+          ring_rx.delete();
+          design_ring_rx.delete();
+          ring_tx.push_back(request);
+          ring_step();
+          issued = cycle;
+          step(delay);
+          core_reset(length);
+          if (model_ack_rise >= issued && reset_cycle - model_ack_rise >= 1 && reset_cycle - model_ack_rise <= 3)
+            hits.push_back(10 * phase + delay);
+
+          ring_wait_response(request, response);
+          ring_step(24);
+
+          // the design's own words
+          answers.delete();
+          foreach (design_ring_rx[k])
+            if (design_ring_rx[k].word[31] && design_ring_rx[k].word[27:16] == request[27:16])
+              answers.push_back(design_ring_rx[k].word);
+          design_ring_rx.delete();
+          if (answers.size() != 1)
+            fail($sformatf("%s phase %0d delay %0d answered %0d times", what, phase, delay, answers.size()));
+          else begin
+            answered[answers[0][29:28]]++;
+            outcomes.push_back(int'(answers[0][29:28]));
+            if (answers[0][29:28] > 2'd1)
+              fail($sformatf("%s phase %0d delay %0d answered with status %0d", what, phase, delay, answers[0][29:28]));
+            else if (answers[0][15:0] != ((write || answers[0][29:28] == 2'd0) ? value : 16'd0))
+              fail($sformatf("%s phase %0d delay %0d response %08h", what, phase, delay, answers[0]));
+          end
+
+          ring_expect(address, reset_value);
+        end
+      begin
+        string line = "";
+        foreach (outcomes[k])
+          line = {line, (k % 10 == 0) ? " " : "", $sformatf("%0d", outcomes[k])};
+        $display("%s: statuses by phase and delay%s, %0d resets 1 to 3 cycles after the acknowledge",
+                 what, line, hits.size());
+      end
+      if (hits.size() < 5)
+        fail($sformatf("%s: the reset fell right after the acknowledge only %0d times", what, hits.size()));
+      if (answered[0] == 0 || answered[1] == 0)
+        fail($sformatf("%s: the sweep did not reach both outcomes", what));
     endtask
 
     task run_core_reset();
@@ -1194,6 +1354,13 @@ module vma_tb;
       ring_wait_response(ring_word(1, RING_NODE, 8'h5A, 16'd40), response);
       $display("write across a core reset answered with status %0d", response[29:28]);
       ring_expect(8'h5A, 16'hFF);
+      stream_all_harts(4);
+      wait_idle();
+
+      // write applied twice across a core reset, and response captured while it changes
+      reset_after_acknowledge(1'b1, 8'h01, 16'd0, 16'd5, 3, "shadow write, core reset of 3 cycles");
+      reset_after_acknowledge(1'b0, 8'h58, 16'h0035, 16'hFF, 2, "limit read, core reset of 2 cycles");
+      reset_after_acknowledge(1'b1, 8'h5B, 16'h0021, 16'hFF, 2, "limit write, core reset of 2 cycles");
       stream_all_harts(4);
       wait_idle();
 
@@ -1270,8 +1437,9 @@ module vma_tb;
     endtask
 
     task run_no_credit();
-      longint sent, slow_sent;
+      longint sent, slow_sent, second;
       Row extra;
+      Row r;
       int notices_before;
 
       // hart 0 fills its queue with slow rows, then a fifth row arrives without credit
@@ -1311,6 +1479,46 @@ module vma_tb;
       expect_equal("no error for an early row", 0, dut_north_error);
       wait_idle();
       expect_equal("early row granted", notices_before + 8 * (QUEUE_ROWS + 1), notices_between(2, 0, cycle));
+
+      // two rows of one hart retire together in the second row's cycle 2, and their
+      // credits follow one per cycle
+      r = make_row(3, 1'b0);
+      r.set(0, {9'h050, 3'd0});
+      r.set(1, {9'h051, 3'd0});
+      send_row(r, sent);
+      r = make_row(3, 1'b0);
+      r.set(2, {9'h052, 3'd1});
+      send_row(r, second);
+      expect_equal("rows back to back", sent + 1, second);
+      wait_idle();
+      expect_equal("credit in cycle 2", 0, credits_between(3, second + 2, second + 2));
+      expect_equal("credit in cycle 3", 1, credits_between(3, second + 3, second + 3));
+      expect_equal("credit in cycle 4", 1, credits_between(3, second + 4, second + 4));
+      expect_equal("credits of two rows", 2, credits_between(3, sent, cycle));
+
+      // the last store of a row is granted in cycle 9, and a row sent early is written
+      // into the freed slot in cycle 10, while the store data are still on their way
+      send_row(conflict_row(3, 1'b1, 5, 9'h0A0, 32'h6600_0000), sent);
+      push_row(conflict_row(3, 1'b0, 6, 9'h0B0));
+      push_row(conflict_row(3, 1'b0, 6, 9'h0C0));
+      while (cycle < sent + 9)
+        step();
+      r = make_row(3, 1'b1);
+      for (int l = 0; l < 8; l++)
+        r.set(l, {9'h0D0 + 9'(l), 3'd4}, 32'h9900_0000 + 32'(l));
+      send_early(r, second);
+      expect_equal("row into the freed slot", sent + 9, second);
+      step(2);
+      expect_equal("no error for the row into the freed slot", 0, dut_north_error);
+      wait_idle();
+      expect_equal("store row credit", 1, credits_between(3, sent + 10, sent + 10));
+      send_row(conflict_row(3, 1'b0, 5, 9'h0A0), sent);
+      wait_idle();
+      for (int l = 0; l < 8; l++) begin
+        automatic int k = load_index(3, l, sent);
+        if (k < 0 || load_log[k].data != 32'h6600_0000 + 32'h0101_0101 * l + 32'h5000)
+          fail($sformatf("store data after retirement, lane %0d", l));
+      end
     endtask
 
     task run_random();
@@ -1442,8 +1650,7 @@ module vma_tb;
     // design pins
     if (checking) begin
       compare("west_req_ready", 256'(ref_west_req_ready), 256'(dut_west_req_ready));
-      if (ref_west_req_ready)
-        compare("west_credit", 256'(ref_west_credit), 256'(dut_west_credit));
+      compare("west_credit", 256'(ref_west_credit), 256'(dut_west_credit));
       compare("east_grant_valid", 256'(ref_east_grant_valid), 256'(dut_east_grant_valid));
       compare("east_grant_hart", 256'(ref_east_grant_hart), 256'(dut_east_grant_hart));
       compare("east_load_valid", 256'(ref_east_load_valid), 256'(dut_east_load_valid));
@@ -1520,10 +1727,11 @@ module vma_tb;
     if (checking) begin
       compare("south_ring_out_valid", 256'(ref_south_ring_out_valid), 256'(dut_south_ring_out_valid));
       if (ref_south_ring_out_valid)
-        compare("south_ring_out_data", 256'(ref_south_ring_out_data), 256'(dut_south_ring_out_data),
-                256'(ref_south_ring_out_known));
+        compare("south_ring_out_data", 256'(ref_south_ring_out_data), 256'(dut_south_ring_out_data));
       if (ref_south_ring_out_valid)
         ring_rx.push_back('{ring_cycle, ref_south_ring_out_data});
+      if (dut_south_ring_out_valid)
+        design_ring_rx.push_back('{cycle, dut_south_ring_out_data});
     end
     south_ring_in_valid = 1'b0;
     south_ring_in_data = '0;
