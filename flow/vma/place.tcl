@@ -1,0 +1,65 @@
+source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/vma/setup.tcl
+
+# slew, load and setup are repaired at the slow corner alone, and hold waits for the clock tree
+open_stage 3_pdn 1 $slow_corner
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The late change rewires the load-commit nets, so their drivers must survive repair,
+# which would otherwise merge each net into its neighbour and lose its name.
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -hierarchical *load_commit*] -filter "direction == output"]]
+
+# port buffers
+buffer_ports -buffer_cell $port_buffer
+
+# the scan enable and the resets reach thousands of pins; they are split by fanout before
+# placement, because buffering them during placement rebuilds a Steiner tree of every pin
+# for each buffer added and took over ten minutes a net
+set_max_fanout $placement_fanout [current_design]
+repair_design -pre_placement
+
+# global placement
+# routability mode and the route adjustments are left out here, because the placer reads
+# them as cell inflation and packs the rest of the street too densely
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# the partial blockages over the channels steer only the global placer: the legalizer
+# takes them as hard, and the return registers belong in the channels beside dout1
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
+# electrical repair and setup repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 4_place
+
+# reports, in the functional mode
+file mkdir $reports_dir
+set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]
+report_timing_summary $reports_dir/place_timing.txt $slow_corner
+report_design_area
+report_region_density $reports_dir/place_density.txt
+
+# congestion estimate
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# a few rounds are enough for an estimate, and each takes about a minute at this size
+global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports_dir/place_congestion.rpt
+
+# pictures
+save_image -width $picture_width -display_option {Nets/* false} $reports_dir/place_layout.png
+save_image -width $picture_width -display_option {Nets/* false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $reports_dir/place_congestion.png

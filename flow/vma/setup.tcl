@@ -1,0 +1,92 @@
+set design vma
+set build_dir $::env(BUILD_DIR)
+set reports_dir $build_dir/reports
+
+# platform
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set site unithd
+set tracks_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+set sdc_files {func constraints/vma_func.sdc shift constraints/vma_shift.sdc}
+set macro_cell sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_bank_pattern {memory\\?\[([0-9]+)\\?\]}
+
+# run-time copies of the macro views, made by the Makefile: the LEF gains antenna gate
+# areas, and the Liberty loses the 0.04 ns input slew limit that no driver meets at ss
+set macro_lef $build_dir/views/$macro_cell.lef
+set macro_lib $build_dir/views/${macro_cell}_TT_1p8V_25C.lib
+
+# corners, slow first
+set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
+foreach corner $corners {
+    set cell_lib($corner) $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+}
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+
+set dont_use {*probe* *lpflow* *__macro_sparecell}
+
+# synthesis
+# flops are kept to the three kinds that have a plain scan twin, and delay cells are left to hold repair
+set synth_dont_use {
+    *__dfxbp_* *__dfrbp_* *__dfsbp_* *__dfbb* *__dfrtn_* *__edf* *__sdf* *__sedf*
+    *__dlygate* *__dlymetal* *__clkdlybuf* *__dlclkp_* *__sdlclkp_*
+}
+
+set clock_period_ps 12500
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+
+# floorplan
+set core_inset 5.0
+set macro_halo 5.0
+set west_margin 30.0
+set east_margin 45.0
+set spine_width 200.0
+set street_height 300.0
+set channel_height 50.0
+set aspect_ratio 1.3
+set channel_max_density 30
+set east_end_width 160.0
+set ring_height 250.0
+set gcell_pitch 6.9
+set macro_top_offset 0.8
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# scan replacement
+set scan_enable_port north_scan_en
+set scan_twins {
+    sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+}
+
+# power grid
+set power_net VPWR
+set ground_net VGND
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set rail_width 0.48
+set met4_strap {width 1.6 pitch 112.0 offset 56.0}
+set met5_strap {width 3.2 pitch 112.0 offset 28.0}
+
+# placement and routing
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set grid_layer met5
+set place_density 0.50
+set port_buffer sky130_fd_sc_hd__buf_4
+set placement_fanout 24
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set congestion_iterations 10
+set wire_rc_signal met2
+set wire_rc_clock met4
+set picture_width 380
+set setup_margin 0.0

@@ -1,0 +1,32 @@
+include = "signoff/vma.limits.toml"
+name = "vma-$revision"
+design = "design.json"
+patience = 4
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/vma/1_synth.v"
+odb = "build/vma/6_final.odb"
+gds = "build/vma/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vma_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vma_shift.sdc"]
+
+[[inserted]]
+hold = { north_scan_en = 0, north_scan_mode = 0 }
+ports = ["north_scan_in*", "north_scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; the RTL declares their ports and ties the outputs low"
+
+[power]
+workload = "test=workload"
