@@ -63,8 +63,9 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
      - Credits return one per hart per cycle. One hart order serves every port
        in a cycle. The address generator clears its credit counts while
        ``west_req_ready`` is low.
-     - ``test=conflict`` (rows retiring together), the lane-rule assertion in
-       the testbench and ``test=lanes``, ``test=core_reset``
+     - ``test=conflict`` and ``test=no_credit`` (rows retiring together),
+       ``test=lanes`` (one hart per lane, with every notice compared against
+       the model), ``test=core_reset``
    * - 6
      - In the ECO revision, a best-effort hart that stores to a shared word
        in every slot of safety hart 0 makes the block withhold hart 0's load
@@ -74,8 +75,8 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        exception to isolation for shared words and its bound, one owned slot
        per same-word store of another hart, and the latency monitor reports
        any overrun.
-     - ``model/vma_grant.m`` (ECO revision), ``test=conflict`` on the ECO
-       revision with a repeated same-word store
+     - ``model/vma_grant.m`` (ECO revision, run); an ECO-revision bench run
+       with a repeated same-word store (planned with the ECO)
    * - 7
      - The ECO's compare and gate into the commit (``xnor2``, ``nand3``,
        ``nor3``, one gate) take about 1.9 to 2.4 ns at the slow corner, more
@@ -85,8 +86,9 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
      - Each bank has one named load-commit net that every consumer of the load
        grant reads, and every path through those nets keeps 2.5 ns of setup
        slack. The granted row addresses are selected in cycle 2.
-     - ``scripts/check_reserve.tcl`` on the placed and the routed base
-       database, the ECO revision's own timing run
+     - ``scripts/check_reserve.tcl`` on the placed base database
+       (``runs/place_first.rst``); on the routed database and in the ECO
+       revision's own timing run (planned)
    * - 8
      - A ring write that lands in the shadows after a commit but before slot 0
        joins that commit. One entry of the next table then runs with the old
@@ -115,9 +117,9 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        rising edge of ``north_tick`` restarts the frame once. The bank address
        and data registers have no reset. The monitor saturates at 255, and
        ``LAT_LIMIT`` resets to 0xFF.
-     - the scan shift simulation through every chain, ``test=tick``, the
-       four-state simulation after reset, ``test=slots`` (monitor figures and
-       overrun)
+     - ``test=tick``, ``test=slots`` (monitor figures and overrun); the scan
+       shift simulation through every chain and the four-state simulation
+       after reset (planned with scan insertion)
    * - 11
      - The queues' 6,144 scan flops (26.28 um2 each), the ingress register
        and the lane selects come to 0.20 mm2 against the 0.21 mm2 of the
