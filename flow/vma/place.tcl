@@ -59,7 +59,10 @@ foreach {layer adjustment} $layer_adjustment {
 global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
     -congestion_report_file $reports_dir/place_congestion.rpt
 
-# pictures
-save_image -width $picture_width -display_option {Nets/* false} $reports_dir/place_layout.png
-save_image -width $picture_width -display_option {Nets/* false} \
-    -display_option {{Heat Maps/Routing Congestion} true} $reports_dir/place_congestion.png
+# picture
+# cells are drawn only at several pixels each, so the layout is drawn large and scaled down;
+# the congestion map is left to the report file, since the heat map is not filled from a
+# global route run in a batch session
+save_image -width [expr {4 * $picture_width}] -display_option {Nets/* false} $reports_dir/place_layout_large.png
+exec convert $reports_dir/place_layout_large.png -resize ${picture_width}x -colors 32 PNG8:$reports_dir/place_layout.png 2>@ stderr
+file delete $reports_dir/place_layout_large.png
