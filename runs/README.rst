@@ -12,15 +12,15 @@ run         commit    stage         WNS (ns)  TNS      hold     overflow     DRC
 ==========  ========  ============  ========  =======  =======  ===========  =====  =================
 synth-q     fbe3452   synthesis     n/a       n/a      n/a      n/a          n/a    453,217 at 3 rows
 place-a     (1)       placement     +0.335    0.000    +0.283   see (2)      n/a    n/a
-place-b     4aaee12   placement     +0.344    0.000    +0.286   see (2)      n/a    583,209, 49.3%
+place-b     4aaee12   placement     +0.344    0.000    +0.286   474,575 (2)  n/a    583,209, 49.3%
 ==========  ========  ============  ========  =======  =======  ===========  =====  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
 drivers. Repair merged each load-commit net into its neighbour, so the
 reserve could not be measured (``place_first/reserve_lost_nets.txt``).
 
-(2) The congestion estimate by global routing after placement is in
-``place_first.rst``.
+(2) Total overflow of the global route estimate after placement, 152% of
+the derated tracks, in ``place_first.rst``.
 
 Records
 -------

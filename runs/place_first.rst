@@ -75,7 +75,28 @@ spine, upper                      59.0%
 channels                          17.3 to 19.5%
 ================================  ===========
 
-CONGESTION_PARAGRAPH
+The congestion estimate is the real finding of this run. Global routing
+after placement (met1 to met4, adjustments of 0.45, 0.35, 0.1 and 0.1, ten
+rounds) ended far over capacity:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            178040        282967          158.93%            25 /  2 / 117440
+   met2            208501        429366          205.93%             2 / 23 / 234536
+   met3            217053        235884          108.68%            13 /  2 / 48337
+   met4            147958        195063          131.84%             2 / 12 / 74262
+   Total           751552       1143280          152.12%            42 / 39 / 474575
+
+The macros take two thirds of the die and block met1 to met4, so every
+signal runs in the 1.18 mm2 of street, spine and channels on four layers, and
+10.1 m of estimated wire asks for half again the tracks there. Timing-driven
+placement at 55% target density packed the logic for timing alone. The next
+run must cut the demand before any detailed routing: placement driven by
+routability with the channel blockages kept, a lower target density, the
+cell count reduced where synthesis buffers for delay that placement repair
+redoes anyway, and a larger outline, which the 45% utilization target asks
+for in any case. No routing was attempted.
 
 Floorplan check
 ---------------
@@ -97,4 +118,6 @@ Not run
 -------
 
 No clock tree, routing, GDS or sign-off timing with extracted parasitics was
-run. Hold at the fast corner, IR drop, DRC and LVS are not yet measured.
+run. Pin access at the macros was not measured, because it needs the
+detailed router's pin-access step, which waits for a global route without
+overflow. Hold at the fast corner, IR drop, DRC and LVS are not yet measured.

@@ -87,6 +87,9 @@ Each open item that a check measures stands in `signoff/pending` with its figure
 
 - The late change's 2.5 ns reserve is missed by 2.16 ns after placement. The
   cause and the planned fix are in `runs/place_first.rst`.
+- Global routing after placement overflows badly (152% of the derated
+  tracks on met1 to met4), so the design is not routable as placed. The
+  cause and the changes for the next run are in `runs/place_first.rst`.
 - Utilization is 49.3% against 45% before the clock tree. The outline is set
   from the first routed run.
 - Scan chains are not yet stitched (the scan ports are declared and their
