@@ -17,8 +17,9 @@ database, GDS and the full sign-off run are the next stage of work.
 ## Targets and measured results
 
 Placed figures come from run place-b (commit `4aaee12`, `runs/place_first.rst`),
-bench figures from the sign-off function run on commit `a61914a`
-(`signoff run signoff/vma.toml --only lock,design,bench,coverage,mutants`).
+bench figures from `make function` on a clean clone of commit `132c6e7`
+(`signoff run signoff/vma.toml --only lock,design,bench,coverage,mutants`,
+all five checks PASS).
 Timing rests on the macro's typical-only Liberty view and is an estimate.
 
 | target | specification | measured | run |
