@@ -580,10 +580,11 @@ Utilization is ``cell_area_um2 / (core_area_um2 - macro_area_um2)`` from the
 sign-off figures, that is standard cells without taps, fill or decap over
 the core less the macro footprints. The target is 45%. The free core is
 3.461 - 2.276 = 1.184 mm2, and 45% of it is 0.533 mm2 of cells. The
-regions above with clock, repair and hold buffers come to about 0.5 mm2
-(42%). The outline cannot shrink below the macro arrangement. If the first
-synthesis gives less than 0.533 mm2 of cells, the figure stays below the
-target, and the miss is recorded with its cause.
+first placement already holds 0.583 mm2 of cells (49.3%, runs/place_first.rst)
+before the clock tree and hold repair, so the figure lies above the target,
+and its global route overflows. The outline is therefore enlarged from the
+first routed run's cell area, keeping the 1.3 aspect ratio, and fixed at RTL
+freeze.
 ``scripts/check_floorplan.tcl`` computes the figure and checks the outline,
 aspect ratio, keep-outs, pin sides, macro orientations and routing layers on
 the placed database.
