@@ -33,12 +33,12 @@ module vma_bank (
     end
   end
 
-  // address registers
+  // The address registers load every cycle, because the macro ignores an
+  // address while its chip select is inactive. Without an enable, their inputs
+  // carry only the granted row address, which the late change compares.
   always_ff @(posedge clk) begin
-    if (store_enable)
-      store_row_q <= store_row;
-    if (load_enable)
-      load_row_q <= load_row;
+    store_row_q <= store_row;
+    load_row_q <= load_row;
   end
 
   // chip selects stay inactive during scan shift
