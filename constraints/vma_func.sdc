@@ -62,11 +62,12 @@ set_input_delay {*}$ring -min 0.0 $south_inputs
 set_output_delay {*}$ring -max 16.0 $south_outputs
 set_output_delay {*}$ring -min 0.0 $south_outputs
 
-# asynchronous resets
-# each reset is asserted asynchronously and released through its own synchronizer, so its
-# pin has no clock, and its paths are bounded to one core period
+# resets
+# rst_n reaches only the first stage of its synchronizer, which samples both edges, and
+# ring_rst_n clears the ring flops at once and is released through its own synchronizer;
+# neither pin has a clock, so their paths are bounded to one core period
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# the synchronizer takes up the release, so removal is not checked from the pin
+# the synchronizers take up both pins, so hold and removal are not checked from them
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring crossing

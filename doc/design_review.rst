@@ -3,7 +3,8 @@ Goslarite-VMA design review
 
 The plan was reviewed before any design work, independently of its writing
 and from the requirements and the plan alone. Each finding below was shown
-with a concrete failing case, and the plan was then fixed. Bench runs
+with a concrete failing case, and the plan was then fixed. Rows 16 to 19
+come from a second review of the specification and the RTL. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -171,3 +172,58 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        larger one lowers the utilization further.
      - placed-timing run (slew and capacitance), ``runs/place_first.rst``,
        ``scripts/check_floorplan.tcl`` (outline and aspect ratio)
+   * - 16
+     - In the ECO revision, safety hart 0 owns slot 5 and has a load of a
+       mailbox word at a lane head, while best-effort hart 2 runs a 32-cycle
+       loop whose store to that word reaches arbitration in slot 5. The
+       withhold rule refuses the load in every frame without charging the
+       budget, so hart 0 waits for ever.
+     - serious
+     - Each bank keeps a retry mark per safety hart, set when it withholds
+       that hart's load. In the hart's next led cycle the best-effort stores
+       are kept out of the marked banks, so a safety load is withheld at most
+       once. The rule, its bound and the 16 flops and 56 gates it adds to the
+       ECO are specified.
+     - planned: eco revision test ``mailbox_retry``
+   * - 17
+     - The 2.5 ns reserve was checked only on paths through the load-commit
+       nets. After the ECO the path starts earlier, at the grant, and runs
+       through the granted row address selection and the 9-bit compare
+       before it reaches the commit net, so a bank whose addresses settle
+       late fails even with the reserve intact.
+     - serious
+     - The reserve check also sums, per bank, the latest arrival of both
+       granted row addresses at the bank's address registers, 1.4 ns for
+       the compare and the withhold gate from the slow-corner Liberty view,
+       and the worst delay from the load-commit net to its endpoints, and
+       holds the sum to the period less setup uncertainty and setup time.
+     - check_reserve address-path sum (``scripts/check_reserve.tcl``)
+   * - 18
+     - The ring has no flow control. A ``COMMIT`` followed by two table
+       writes in consecutive ring cycles, a response delayed until it meets
+       through traffic at the output, or a transfer during a ring reset could
+       lose a request or a response.
+     - minor
+     - No fault in the RTL. The second and third writes are answered
+       ``busy``, a response waits for an empty input cycle and never replaces
+       a through word, and a ring reset drops only words that no node may
+       send while the ring is in reset. The interface now states the output
+       sharing, the wait, the ring master's duty to leave empty cycles, and
+       that the whole ring is in reset with the node.
+     - ``test=ring`` (directed ring tests)
+   * - 19
+     - A store is granted, so in the next cycle ``csb0`` is low and the
+       registered grants and row slots steer its data to ``din0``. If
+       ``rst_n`` falls just before the edge, the asynchronous clear drops the
+       grant and pointer registers at once, the crossbar selects another
+       row's data while ``csb0`` may still be low, and the macro writes a
+       mixed word.
+     - serious
+     - The core reset is asserted through its synchronizer too, so every
+       core clear changes just after a ``clk`` edge and the paths into the
+       macro pins are timed. It takes effect at the second edge that samples
+       ``rst_n`` low, and ``rst_n`` must stay low for three ``clk`` cycles.
+       The ring reset stays asynchronous, because no macro is behind it.
+     - ``test=core_reset`` (macro inputs change only after a ``clk`` edge);
+       flow check that no path from ``rst_n`` reaches a macro input pin in
+       ``func``

@@ -16,14 +16,17 @@ port            to provide
 ==============  ========================================================================
 ``clk``         core clock, 80 MHz in ``func``, 20 MHz in ``shift``
 ``ring_clk``    ring clock, 25 MHz in ``func``, asynchronous to ``clk``, 20 MHz in ``shift``
-``rst_n``       core reset, active low, may be asserted at any time
-``ring_rst_n``  ring reset, active low, independent of ``rst_n``
+``rst_n``       core reset, active low, may fall at any time, low for at least 3 ``clk`` cycles
+``ring_rst_n``  ring reset, active low, independent of ``rst_n``, applied to the whole ring
 ``north_tick``  the global time base's tick, synchronous to ``clk``
 ==============  ========================================================================
 
-Both resets are asserted asynchronously and released inside the block through
-a synchronizer on their own clock, and the chip needs no synchronizer of
-its own. Either reset may be asserted alone in mid-traffic. A core reset alone
+Both resets may change at any time and pass a synchronizer on their own clock
+inside the block, so the chip needs no synchronizer of its own. The core
+reset acts two ``clk`` edges after ``rst_n`` is sampled low, so ``clk`` must
+run while ``rst_n`` is low, also at power-up. The ring reset acts at once, and
+the ring master and every other node must be in reset with the block. Either
+reset may be asserted alone in mid-traffic. A core reset alone
 leaves the ring running and a ring reset alone leaves the core running.
 ``north_tick`` restarts the slot frame two cycles after its rising edge, so
 every block that shares the time base sees the same slot boundaries. It must
@@ -61,17 +64,19 @@ before the data appear on ``east_load_valid[l]``, ``east_load_hart`` and
 that cycle when it sees the notice. Element ``i`` of a row always returns on
 lane ``i``, and one hart's loads on one lane return in program order. Lanes
 whose valid bit is low carry zero, and every east output is zero during a
-core reset.
+core reset. Loads whose notices were given in the last three cycles before
+the core reset takes effect never return data, and the register file must
+drop those reservations.
 
 Register ring
 -------------
 
 The ring node forwards every word that is not a request for ``RING_NODE``
-unchanged, with the fixed delay given in doc/interface.rst, section Ring
-words. It takes its own requests off the ring and sends the response later,
-in the first output cycle that carries no other word. The ring master must therefore leave empty cycles on the ring, at least
-one for every request that it has outstanding at the block, or the response
-waits. The block handles one transfer at a time, and a second request that
+unchanged, two ``ring_clk`` cycles after it arrives. It takes its own
+requests off the ring and sends the response later, in place of the first
+empty cycle that reaches it once the response is ready. The ring master must
+therefore leave empty cycles on the ring, at least one for every request that
+it has outstanding at the block, or the response waits. The block handles one transfer at a time, and a second request that
 arrives before the first has been answered gets status ``busy`` and must be
 repeated. A request during a core reset gets status ``core reset`` and
 changes nothing. A shadow write while a commit is pending is answered only
@@ -81,9 +86,9 @@ allow for up to one frame more before that response.
 Software sets the slot table, the budgets and each hart's ``LAT_LIMIT`` after
 a core reset. Until ``LAT_LIMIT`` is written, no overrun is reported. In the
 base revision the hypervisor must never map one word to two partitions. The
-ECO revision permits shared mailbox words, and the software that uses them
-must bound the best-effort harts' stores to a shared word in a safety hart's
-slots.
+ECO revision permits shared mailbox words. There a safety hart's load of a
+shared word is delayed at most once, until that hart's next owned slot with
+budget left, whatever the best-effort harts store.
 
 Scan
 ----

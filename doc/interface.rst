@@ -75,7 +75,7 @@ North edge
 port                 dir  width  function
 ===================  ===  =====  =====================================================
 ``clk``              in   1      core clock, 80 MHz
-``rst_n``            in   1      core reset, active low, asynchronous assertion
+``rst_n``            in   1      core reset, active low, sampled on ``clk``
 ``north_tick``       in   1      global time-base tick; a rising edge restarts the frame
 ``north_overrun``    out  4      sticky latency overrun per hart
 ``north_error``      out  1      sticky error: a row arrived for a full queue
@@ -88,16 +88,16 @@ port                 dir  width  function
 South edge
 ~~~~~~~~~~
 
-=======================  ===  =====  =================================================
-port                     dir  width  function
-=======================  ===  =====  =================================================
-``ring_clk``             in   1      ring clock, 25 MHz, asynchronous to ``clk``
-``ring_rst_n``           in   1      ring reset, active low, asynchronous assertion
-``south_ring_in_valid``  in   1      a ring word arrives
-``south_ring_in_data``   in   32     the ring word
-``south_ring_out_valid`` out  1      a ring word leaves
-``south_ring_out_data``  out  32     the ring word
-=======================  ===  =====  =================================================
+========================  ===  =====  =================================================
+port                      dir  width  function
+========================  ===  =====  =================================================
+``ring_clk``              in   1      ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``            in   1      ring reset, active low, asynchronous assertion
+``south_ring_in_valid``   in   1      a ring word arrives
+``south_ring_in_data``    in   32     the ring word
+``south_ring_out_valid``  out  1      a ring word leaves
+``south_ring_out_data``   out  32     the ring word
+========================  ===  =====  =================================================
 
 Rows, credits and retirement
 ----------------------------
@@ -218,25 +218,35 @@ bits       field      values
 [15:0]     data       write data, or read data in a read response
 =========  =========  ====================================================
 
-The ring node registers ``south_ring_in_*`` at every ``ring_clk`` edge. A
-word that is a response, or a request for another node, leaves on
-``south_ring_out_*`` one cycle after it was registered, unchanged. A request
-for ``RING_NODE`` is taken off the ring, and in the same place on the output
-the node sends:
+The ring node registers ``south_ring_in_*`` at every ``ring_clk`` edge and
+drives ``south_ring_out_*`` from a register, so each input cycle has exactly
+one output cycle, two cycles later. A word that is a response, or a request
+for another node, leaves unchanged in that output cycle. A request for
+``RING_NODE`` is taken off the ring, and in the same output cycle the node
+sends:
 
 * a response with status ``core reset`` while the core side is seen in reset,
-* a response with status ``busy`` while an earlier transfer is still outstanding,
+  even while a transfer is outstanding,
+* otherwise a response with status ``busy`` while a transfer is outstanding,
 * otherwise nothing; the request starts a transfer to the core domain.
 
+A response to a transfer never takes the place of another word. It leaves
+in the output cycle of the first input cycle with ``south_ring_in_valid`` low
+once the response is ready. At the functional clocks, the first input cycle
+that it can use is four or five ``ring_clk`` cycles after its request's input
+cycle. It comes later by up to one frame while a shadow write is held for a
+commit, and by up to eight core cycles after a core reset. As long as words
+arrive back to back, the response waits without limit, is never dropped, and
+every other request for the block is answered ``busy``. The ring master must
+therefore leave empty cycles on the ring.
+
 The core side is seen in reset from about two ``ring_clk`` cycles after its
-reset asserts until about two cycles after it ends, because its state passes
-a synchronizer. A transfer is outstanding from its request until its response
-has left on the ring. A response carries the request's node and address
-fields, and the data field of a write request. A read refused with ``busy``
-or ``core reset`` returns data 0. A write to a read-only or unlisted address
-is answered ``done`` and changes nothing. The response to a transfer is sent in the first
-output cycle that carries no other word. The ring master inserts empty
-cycles to leave room for it.
+reset takes effect until about two cycles after it ends, because its state
+passes a synchronizer. A transfer is outstanding from its request until its
+response has left on the ring. A response carries the request's node and
+address fields, and the data field of a write request. A read refused with
+``busy`` or ``core reset`` returns data 0. A write to a read-only or unlisted
+address is answered ``done`` and changes nothing.
 
 Crossing
 ~~~~~~~~
@@ -265,20 +275,20 @@ Registers
 Addresses not listed read as zero and ignore writes. Reset values are those
 after a core reset.
 
-=============  ================  ======  ===========  ==============================================
-address        name              access  reset        function
-=============  ================  ======  ===========  ==============================================
-0x00 to 0x1F   ``SLOT_SHADOW``   RW      default      [2] valid, [1:0] owner of slot ``address``
-0x20 to 0x3F   ``SLOT_ACTIVE``   RO      default      entry in use for slot ``address - 0x20``
-0x40, 0x41     ``BUDGET_SHADOW`` RW      8            [5:0] budget of hart 0, hart 1
-0x42, 0x43     ``BUDGET_ACTIVE`` RO      8            [5:0] budget in use for hart 0, hart 1
-0x48           ``COMMIT``        W                    any write makes the shadows pending
-0x49           ``STATUS``        RW      0            [0] commit pending (RO), [1] row-without-credit error (write 1 to clear)
-0x50 to 0x53   ``LAT_LAST``      RO      0            [7:0] latency of hart ``h``'s last completed row
-0x54 to 0x57   ``LAT_MAX``       RW      0            [7:0] largest latency since cleared; any write clears it
-0x58 to 0x5B   ``LAT_LIMIT``     RW      0xFF         [7:0] overrun threshold of hart ``h``
-0x5C           ``OVERRUN``       RW      0            [3:0] sticky overrun per hart, write 1 to clear
-=============  ================  ======  ===========  ==============================================
+=============  =================  ======  ===========  ==============================================
+address        name               access  reset        function
+=============  =================  ======  ===========  ==============================================
+0x00 to 0x1F   ``SLOT_SHADOW``    RW      default      [2] valid, [1:0] owner of slot ``address``
+0x20 to 0x3F   ``SLOT_ACTIVE``    RO      default      entry in use for slot ``address - 0x20``
+0x40, 0x41     ``BUDGET_SHADOW``  RW      8            [5:0] budget of hart 0, hart 1
+0x42, 0x43     ``BUDGET_ACTIVE``  RO      8            [5:0] budget in use for hart 0, hart 1
+0x48           ``COMMIT``         W                    any write makes the shadows pending
+0x49           ``STATUS``         RW      0            [0] commit pending (RO), [1] row-without-credit error (write 1 to clear)
+0x50 to 0x53   ``LAT_LAST``       RO      0            [7:0] latency of hart ``h``'s last completed row
+0x54 to 0x57   ``LAT_MAX``        RW      0            [7:0] largest latency since cleared; any write clears it
+0x58 to 0x5B   ``LAT_LIMIT``      RW      0xFF         [7:0] overrun threshold of hart ``h``
+0x5C           ``OVERRUN``        RW      0            [3:0] sticky overrun per hart, write 1 to clear
+=============  =================  ======  ===========  ==============================================
 
 The default table after a core reset gives slot ``s`` to hart ``s mod 4``,
 every entry valid, and both budgets are 8, so that each safety hart may use
@@ -313,29 +323,76 @@ stays set.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a two-stage reset synchronizer on its own clock. A reset
-ends at the second rising edge of its clock at which its reset port is
-sampled high.
+Each domain has its own active-low reset, released through a two-stage
+synchronizer on its own clock. A reset ends at the second rising edge of its
+clock at which its reset port is sampled high. When the port is first
+sampled high at the end of cycle ``b``, the domain's registers leave reset
+just after the edge that ends cycle ``b + 1``.
 
-A core reset alone empties the queues and the pipeline, restores the default
-table and budgets, clears the monitors and status, and holds
-``west_req_ready`` and ``west_credit`` low. The first cycle after the core reset ends is the
-first cycle with ``west_req_ready`` high, and is slot 0. In it the block
-accepts a row, and ``west_credit`` starts to return ``QUEUE_ROWS`` credits
-per hart, one per cycle, so that ``west_credit`` is ``4'b1111`` in the first
+Core reset
+~~~~~~~~~~
+
+The core reset is asserted through its synchronizer as well. It takes
+effect at the second rising edge of ``clk`` at which ``rst_n`` is sampled
+low. When ``rst_n`` is first sampled low at the end of cycle ``a``, every core
+register is cleared just after the edge that ends cycle ``a + 1``, and cycle
+``a + 2`` is the first cycle in reset. Because ``rst_n`` is asynchronous, the
+first edge after it falls may miss it, so the reset takes effect at the
+second or the third rising edge after the fall. ``clk`` must run while
+``rst_n`` is low, and ``rst_n`` must stay low for at least three ``clk``
+cycles. A reset with a single low sample still takes effect.
+
+In cycles ``a`` and ``a + 1`` the block runs as if ``rst_n`` were high, and
+every output is what it would be without the reset. The pipeline is then cut
+at the end of cycle ``a + 1``:
+
+=========================================  =================================================================
+in flight at the end of ``a + 1``          outcome
+=========================================  =================================================================
+row accepted in cycle ``a`` or ``a + 1``   discarded with every queued row, returns no credit
+store granted in cycle ``g <= a``          written whole, with its data and strobes, at the end of ``g + 1``
+store granted in cycle ``a + 1``           not written, the word keeps its old value
+load granted in cycle ``g <= a - 3``       delivered in cycle ``g + 4``
+load granted in cycles ``a - 2`` to ``a``  notice in cycle ``g + 1``, data never delivered
+load granted in cycle ``a + 1``            neither notice nor data
+ring write applied in ``a`` or ``a + 1``   undone, the register returns to its reset value
+=========================================  =================================================================
+
+No bank is written or read at the end of cycle ``a + 2`` or later until the
+reset ends, so a bank write is either the whole store or nothing.
+
+From cycle ``a + 2`` through cycle ``b + 2``, ``west_req_ready``,
+``west_credit``, every east output, ``north_overrun`` and ``north_error`` are
+low, since every output comes from a register. A core reset alone empties the
+queues and the pipeline, restores the default table and budgets and clears
+the monitors and status. The register file must drop the schedule of every
+notice whose data has not arrived by cycle ``a + 1``. The ring node keeps
+running. It sees the core side in reset from about two ``ring_clk`` cycles
+after cycle ``a + 2`` and answers ring requests for the block with status
+``core reset`` from then on.
+
+Cycle ``b + 3`` is the first cycle after the core reset. It is the first
+cycle with ``west_req_ready`` high, and is slot 0. In it the block accepts a
+row, and ``west_credit`` starts to return ``QUEUE_ROWS`` credits per hart,
+one per cycle, so that ``west_credit`` is ``4'b1111`` in the first
 ``QUEUE_ROWS`` cycles. The address generator clears its credit counts while
 ``west_req_ready`` is low, and sends a hart's first row no earlier than the
-cycle after that hart's first credit pulse. All east outputs are zero during the reset and
-until the first load of the new traffic arrives. The ring node keeps running;
-ring requests for the block are answered with status ``core reset`` while the
-core side is in reset.
+cycle after that hart's first credit pulse. All east outputs stay zero until
+the first load of the new traffic arrives.
 
-A ring reset alone leaves the core running on its active table and shadows.
-The ring node drops its outputs and any word in flight, and a transfer that
-the core side has already applied stays applied. From the first ``ring_clk``
-cycle after the ring reset ends, the node registers ``south_ring_in_*``
-again, and a request for the block is answered.
+Ring reset
+~~~~~~~~~~
+
+The ring reset is asserted asynchronously. While ``ring_rst_n`` is low,
+``south_ring_out_valid`` is low and the node takes no word from
+``south_ring_in_*``. The whole ring, ring master included, must be in reset
+whenever ``ring_rst_n`` is low, so that no word is sent to the node then. A
+ring reset alone leaves the core running on its active table and shadows.
+The node drops any word in flight and the response of a transfer
+outstanding, and a transfer that the core side has applied, or applies in
+the next two core cycles through its synchronizer, stays applied. From the
+first ``ring_clk`` cycle after the ring reset ends, the node registers
+``south_ring_in_*`` again, and a request for the block is answered.
 
 Bundle registers, the bank address and data registers and the queue's data
 storage have no reset.
@@ -344,7 +401,7 @@ Scan
 ----
 
 ``north_scan_mode`` high bypasses both reset synchronizers, so that the reset
-ports control the flops directly. ``north_scan_en`` high shifts every chain by
+ports control the flops directly and at once. ``north_scan_en`` high shifts every chain by
 one bit per clock edge, enables every queue clock gate and holds every macro
 chip select inactive. Chains 0 to 7 hold the core domain's flops and chain 8
 the ring domain's. In the ``func`` mode both scan controls are low.
@@ -352,13 +409,23 @@ the ring domain's. In the ``func`` mode both scan controls are low.
 ECO revision
 ------------
 
-The ECO revision differs in one rule. When a bank's granted load and granted
-store have the same row address in one cycle, the store is granted and the
-load is not. The load stays pending at its lane head, no grant notice is
-sent, the lane and the bank's load port stay unused in that cycle, and the
+The ECO revision differs in the withhold rule. When a bank's granted load and
+granted store have the same row address in one cycle, the store is granted
+and the load is not. The load stays pending at its lane head, no grant notice
+is sent, the lane and the bank's load port stay unused in that cycle, and the
 withheld load counts as no grant for the owner's counter and for the
-round-robin swap. Because mailbox words are shared, a store of another hart
-to the same word can so delay a safety hart's load, once for every cycle in
-which such a store is granted. The latency monitor reports any overrun that
-results. A load and a store of different harts to one word in one cycle then
-return the old word, since the load is granted later.
+round-robin swap. A load and a store of different harts to one word in one
+cycle then return the old word, since the load is granted later.
+
+Each bank keeps a mark for each safety hart ``h``. The mark changes only at
+the end of a cycle in which ``h`` leads the order (it owns the slot, the entry
+is valid and its counter is nonzero). It is then set when the bank withheld a
+load of ``h`` in that cycle and cleared otherwise. In a cycle in which ``h``
+leads the order, no store of hart 2 or 3 is granted in a bank marked for
+``h``. A withheld load of ``h`` is therefore granted in the next cycle in
+which ``h`` leads the order, because ``h`` is first in the order, the load is
+still its oldest candidate for the bank, and no store of another hart can
+meet it there. A safety hart's load is withheld at most once, and the
+withhold adds to its latency at most the wait from the withheld cycle to the
+next cycle in which its hart leads the order. Best-effort loads are not
+marked and have no such bound. A core reset clears every mark.

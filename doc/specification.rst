@@ -55,8 +55,10 @@ Units
        row age counters
    * - request crossbar
      - ``vma_req_xbar``
-     - per bank, the granted store's and load's 9-bit row address (cycle 2)
-       and the granted store's 32 data and 4 strobe bits (cycle 3)
+     - per bank, the granted store's and load's 9-bit row address (cycle 2),
+       a registered select per bank, hart and lane, and the granted store's
+       32 data and 4 strobe bits (cycle 3), merged per lane and then across
+       lanes
    * - slot arbiter
      - ``vma_slot_arb``
      - slot counter, active slot table, safety budget counters,
@@ -136,7 +138,14 @@ lane adds to the 6 cycles.
 
 Cycle 2 carries only control fields and 9-bit row addresses. The wide store
 data are selected in cycle 3 from the registered grants and each lane's
-registered issue pointer. A row slot freed at the end of cycle 2 can be
+registered issue pointer. The grant is registered as one select bit per
+bank, hart and lane (256 bits). Each lane merges its four harts' heads into
+one 36-bit sum per bank, and each bank's data and strobes are the OR of the
+eight lane sums. Only these sums leave a lane's group of cells, and
+synthesis keeps them as nets (``lane_sum``), because the first placement
+showed every lane head wired to eight bank multiplexers spread along the
+spine (run ``place-b``, ``runs/route_first.rst``). The bank address registers
+load in every cycle, so their inputs carry only the granted row addresses. A row slot freed at the end of cycle 2 can be
 written by a new row at the end of cycle 3 at the earliest, which is the edge
 at which the macro samples the store data. The store data must therefore be
 taken from the row slot within cycle 3, and no later stage may read the
@@ -301,27 +310,57 @@ The load stays at its lane head, its lane and the bank's load port are left
 unused in that cycle, no grant notice is sent, and it does not count as a
 grant for the budget or the round-robin order. The store proceeds.
 
-This is an exception to isolation for shared words. In a slot owned by a
-safety hart only the best-effort harts follow it in the order. A safety
-hart's load can therefore be withheld only by a store of hart 2 or 3 to
-the same word in that hart's own slot. Each such store delays the load by one owned slot
-without charging the budget. The added wait is bounded by the
-number of consecutive same-word stores that the best-effort harts are granted
-in the safety hart's slots, which the mailbox software must bound. The
-latency monitor reports any overrun that results.
+With the withhold alone, a safety hart's load could be refused in every slot
+that the hart owns, for example when safety hart 0 owns slot 5 and has a
+load of a mailbox word at a lane head, while best-effort hart 2 runs a
+32-cycle loop whose store to that word reaches arbitration in slot 5 of every
+frame. The ECO therefore also keeps a retry mark per safety hart and bank, 16 flops in
+all. A bank's mark for hart ``h`` changes only at the end of a cycle in which
+``h`` leads the order. It is then set when the bank withheld ``h``'s load in
+that cycle and cleared otherwise. In a cycle in which ``h`` leads the order,
+the stores of harts 2 and 3 are kept out of every bank marked for ``h``. A
+withheld load stays the oldest candidate of its hart for its bank, its hart
+is first in the order in its next led cycle, and its own stores to that
+bank cannot be eligible beside it, so it is granted then.
+
+Each load of a safety hart is therefore withheld at most once. The ECO adds
+to its latency at most the wait from the withheld cycle to the next cycle in
+which its hart leads the order, that is, owns a valid slot with its counter
+nonzero. That wait follows from the hart's own table entries and budget, as
+its ordinary slot wait does, so the dependence on other partitions is one
+such wait per load. With the default table it is 4 cycles while the budget
+lasts. The latency monitor reports any overrun. The best-effort harts lose
+the marked banks' store ports for one cycle after each withhold. Their own
+loads are not marked and have no bound.
 
 The base design is prepared for the change on a frozen layout. The granted
 row addresses of each bank are selected in cycle 2 from per-hart candidates.
 Each bank has one named load-commit net, ``load_commit[b]``, and every
 consumer of the load grant reads it: the queue's pending bits and lane
 heads, the budget counter, the round-robin update, the latency monitor, the
-macro's ``csb1`` and the grant notice. Every path through those nets keeps
-2.5 ns of setup slack at the slow corner, checked on every base run by
-``scripts/check_reserve.tcl``. Placement density stays below 60% around the
-arbiter. The ECO adds about 120 gates (eight 9-bit comparators and a gate
-into each commit net), well within the 2% of instances that it may add or
-move. Macros, pins, power grid and clock tree are frozen, and any new flop
-joins an existing clock leaf and scan chain.
+macro's ``csb1`` and the grant notice. The reserve on those paths and its
+check are derived in section Timing budgets, ECO reserve. Placement density
+stays below 60% around the arbiter.
+
+The ECO's size is estimated from the gates below. The compare and the
+withhold gate make up the requirement's estimate of about 120 gates, and the
+retry marks add 56 cells and change 16. The 184 instances are about 0.3% of
+the 62,947 cells of the first synthesis, well within the 2% that the ECO may
+add or move. The 16 flops join existing clock leaves at the
+centre and the core scan chains.
+
+=============================================================  =========  =========
+part                                                           added      changed
+=============================================================  =========  =========
+9-bit compare per bank (9 ``xnor2``, 3 ``nand3``, 1 ``nor3``)  104
+withhold gate into each load-commit net (``a21boi``)           8
+retry marks (``sdfrtp``)                                       16
+mark set per hart and bank (``and3``)                          16
+mark update per hart and bank (``mux2``)                       16
+leading hart's mark per bank (``a22o``)                        8
+best-effort store selection, one more input per bank and hart             16
+total                                                          168        16
+=============================================================  =========  =========
 
 The ECO is a script on the routed base database. Its RTL and test changes
 are a patch in ``eco/`` that the build applies to a copy, and the base
@@ -355,11 +394,40 @@ reset           domain  a reset of this domain alone
                         runs on its active table and shadows
 ==============  ======  ======================================================================
 
-Both resets are active low, asserted asynchronously and released through
-``vma_reset_sync`` on their own clock. No port accepts a transfer while the
-logic behind it is in reset. Ring requests for the block are answered with
-status ``core reset`` while the core is in reset, and a transfer that the
-core has applied stays applied after a ring reset. Bundle registers, the
+Both resets are active low and pass through ``vma_reset_sync`` on their own
+clock, which releases them at the second edge that samples the port high.
+The core instance also asserts its reset through both stages, without an
+asynchronous clear, so the core reset takes effect at the second rising edge
+of ``clk`` that samples ``rst_n`` low and every core flop's clear changes
+just after a ``clk`` edge. This keeps the macros' inputs whole. In the cycle
+in which a granted store writes its bank, ``csb0`` comes from a bank control
+register while ``din0`` and ``wmask0`` are selected through the request
+crossbar by the registered grants and row slots. An asynchronous clear just
+before the edge could drop these registers at different times and let the
+macro write a word mixed from two rows. With the synchronous assertion the
+clear-to-output paths into the macro pins start at a ``clk`` edge and are
+timed in ``func`` like any other path. With ``north_scan_mode`` at 0,
+``rst_n`` reaches only the synchronizer's first stage and never a macro pin.
+
+The first edge after ``rst_n`` falls may miss it, the second then samples it
+low and the third passes it through the second stage. ``clk`` must therefore
+run while ``rst_n`` is low, and ``rst_n`` must stay low for at least three
+``clk`` cycles (37.5 ns in ``func``), so that the reset is in effect before
+``rst_n`` rises. The core is not reset while ``clk`` is stopped, at power-up
+too.
+
+The ring reset keeps its asynchronous assertion, because the ring domain has
+no macro and no register whose write other reset flops steer. During a ring
+reset the whole ring, its master included, is in reset, so no node samples
+the ring outputs as they drop. The crossing's request enters the core through
+a two-stage synchronizer that already takes an asynchronous change, and the
+bundle registers have no reset and stay stable. The asynchronous clear also
+quiets the ring outputs while ``ring_clk`` is stopped.
+
+No port accepts a transfer while the logic behind it is in reset. Ring
+requests for the block are answered with status ``core reset`` while the core
+is in reset, and a transfer that the core has applied stays applied after a
+ring reset. Bundle registers, the
 bank address and data registers and the queue's data storage have no reset.
 The exact cycles are in doc/interface.rst, section Resets.
 
@@ -374,9 +442,15 @@ Scan
 ----
 
 The design is full scan with one chain set per clock domain. There are eight
-core chains of about 1,100 flops each and one ring chain, on
+core chains of about 1,000 flops each and one ring chain of about 100, on
 ``north_scan_in[8:0]`` and ``north_scan_out[8:0]``, and no chain mixes the
-two domains. Each queue clock gate takes ``north_scan_en`` on its test
+two domains. Synthesis keeps to flops that have a scan twin, the floorplan
+stage swaps every flop for its twin with the scan input on its own output,
+and the placement stage stitches the chains after global placement. Each
+domain's scan flops are taken in a serpentine order over 40 um bins of the
+placement and cut into its chains, so every shift connection runs to a
+neighbour. The RTL declares the scan ports and ties the outputs low until
+the stitch. Each queue clock gate takes ``north_scan_en`` on its test
 enable, which clocks every row slot during a shift. Both reset synchronizers
 are bypassed by ``north_scan_mode``, and the reset ports then control the
 flops directly. While ``north_scan_en`` is high, the chip selects of both
@@ -457,7 +531,9 @@ The 50 um give 73 met3 tracks and about 70 free met1 tracks over the return
 registers, and the nets use about half.
 
 The west margin is 30 um and carries only the left macros' ``addr1[6:2]``
-and ``csb1``. The east margin is 45 um because it also carries the right
+and ``csb1``. No cell is placed in the side margins beside the macro columns
+or in the top and bottom margins. A cell there sits far from the logic it
+serves, and the first placements put about a tenth of the wire into them. The east margin is 45 um because it also carries the right
 column's 64 return bits of each channel to the east end of the street,
 with 97 met2 tracks and the free met4 tracks there. The 33.7 um top and
 bottom margins carry the outer rows' store-edge pins, 40 nets along each
@@ -566,8 +642,9 @@ areas are estimates until the first synthesis.
      - 50%
 
 The queue region is ordered by lane to match the west pin order. The data
-crossbar lies inside it. Per bank only the selected 36 store bits leave
-the region and the 1,536 lane-head bits never cross its edge. The return
+crossbar is spread over the lanes. Each lane's group of cells merges the
+heads of the four harts into one 36-bit sum per bank, so the lane heads
+never leave the group and only the eight sums per bank run to the banks. The return
 registers stay within 150 um of ``dout1`` because of the pin's 27.6 fF
 capacitance limit. The active table sits with the arbiter, because the slot
 counter reads it every cycle. The first placement's congestion map and
@@ -597,13 +674,31 @@ spine to the centre of the cross. Branches serve the queue region, the
 centre, the east block and the channels. Each macro needs ``clk0`` at its
 spine end and ``clk1`` at the outer end of its ``dout1`` edge, and both ends
 of every macro are leaves. The queue has one ``vma_clock_gate`` per row slot
-(16 at ``QUEUE_ROWS`` = 4), each driving the 384 flops of its slot.
+(12 at ``QUEUE_ROWS`` = 3), each driving the 425 flops of its slot.
 ``ring_clk`` enters at the south end of the spine and drives only the ring
 node's small tree. Port budgets count from the mean clock arrival at the
 registers. Insertion delay costs them nothing, but the spread of arrivals
 does. The port registers of every edge are therefore on balanced leaves, and
 their arrivals must lie within 0.25 ns (2% of the period) of the mean.
 Clock-pin slew must stay at or below 150 ps at the typical corner.
+
+The tree is built to these targets at ss_100C_1v60, checked by
+``scripts/check_clock_tree.tcl`` on the routed database with its extracted
+wires:
+
+============  ===============  ========
+clock         insertion delay  skew
+============  ===============  ========
+``clk``       2.5 ns           0.25 ns
+``ring_clk``  2.0 ns           0.15 ns
+============  ===============  ========
+
+The skew of ``clk`` is the port budget's 2% of the period, and ``ring_clk``
+has about a hundred flops in one region. Insertion delay costs the ports
+nothing, so its bound only keeps the tree to about eight buffer levels of
+0.25 ns. Sinks are clustered in groups of at most 20 within 60 um, and the
+macro clock pins in groups of four within 500 um. The sixteen macro clock
+pins are ordinary leaves of the ``clk`` tree.
 
 Power grid
 ----------
@@ -664,10 +759,62 @@ estimated loop                       7.00
 margin                               2.275
 ===================================  =======
 
-The reserve covers the ECO's path. There the granted store's row address
-passes a 4:1 selection, a 9-bit compare (``xnor2``, ``nand3``, ``nor3``) and
-one more gate into each load-commit net, which comes to about 1.9 to 2.4 ns
-at the slow corner with its wires.
+The reserve is kept for the ECO's compare, and section ECO reserve below
+gives the rule that checks it.
+
+ECO reserve
+~~~~~~~~~~~
+
+After the ECO, each bank's load grant waits for its granted row addresses.
+The path runs from the grant through the selection of the granted store's
+and load's row addresses, the 9-bit compare and the withhold gate into
+``load_commit[b]``, and from there to every consumer of that net. The base
+design holds every part of it except the compare and the gate, so the check
+adds an estimate for those two to figures measured on the base database.
+The compare is placed beside the bank's load-commit driver at the centre,
+which the selected addresses pass on their way to the bank's address
+registers. Their arrival at those registers is therefore never earlier than
+at the compare.
+
+The estimate uses the kit's ``ss_100C_1v60`` Liberty view, the worst arc of
+each cell at 0.15 ns input transition and 5 fF load, which suits a compact
+gate group:
+
+===================================================  ==========
+stage                                                ns
+===================================================  ==========
+bit compare (``xnor2_1``)                            0.33
+three-bit group (``nand3_1``)                        0.23
+nine-bit match (``nor3_1``)                          0.42
+compare                                              0.98
+withhold gate into the commit driver (``a21boi_0``)  0.43
+total, taken as ``D_eco``                            1.4
+===================================================  ==========
+
+``scripts/check_reserve.tcl`` runs on every base database at the slow corner
+with the sign-off derates and propagated clocks. It passes when both rules
+hold:
+
+1. Every path through a load-commit net has at least 2.5 ns of setup slack.
+2. For every bank ``b`` and every endpoint ``e`` reached through
+   ``load_commit[b]``, ``A_row(b) + D_eco + A_e - A_commit(b)`` is at most
+   ``T - U - S_e``.
+
+Here ``A_row(b)`` is the latest arrival at the data inputs of bank ``b``'s
+two address registers (both granted row addresses, 18 bits),
+``A_commit(b)`` the arrival at ``load_commit[b]``, ``A_e`` the arrival at
+``e`` through that net, ``S_e`` the setup time of ``e``, ``T`` the 12.5 ns
+period and ``U`` the 0.375 ns setup uncertainty. The second rule fails a bank
+whose addresses settle so late that the compare would not fit, even where the
+load-commit paths keep their 2.5 ns. A bank for which a figure is missing
+fails the check.
+
+The retry marks' next state (compare, ``and3``, ``mux2``) ends at flops
+beside the compare, a shorter path than any through the load-commit net into
+the queue region. The mark enters each bank's best-effort store selection as
+one more input of a gate that is already there and comes from flops, so it
+adds no level to the grant loop. Both are covered by the ECO revision's own
+timing run.
 
 Other cycles
 ~~~~~~~~~~~~
@@ -881,7 +1028,9 @@ models use these rules, and the specification should state them.
    slot is not kept until cycle 5 in general. This is safe because the store
    data is read in cycle ``g + 1``, and the model reaches this case.
 6. A request for the node is answered ``busy`` from the start of a transfer
-   until its response has been sent and the synchronized acknowledge is low.
+   until its response has been sent. A request taken after that waits in the
+   ring side until the synchronized acknowledge of the previous transfer is
+   low, and only then raises its request to the core side.
 7. A shadow write held by a pending commit is not captured. The core side
    reads the bundle in the cycle in which it applies the write.
 8. A ring reset loses the response of a transfer in flight, and the core
@@ -895,9 +1044,11 @@ models use these rules, and the specification should state them.
 10. Every pending element is granted once requests stop only if every safety
     hart with pending rows owns a valid slot and has a nonzero budget. With a
     budget of 0 its rows never retire and its credits never return.
-11. Under continuous traffic, the late change can withhold a safety hart's
-    mailbox load in every slot it owns, as stated in the design review. The
-    models do not bound this delay.
+11. Under continuous traffic, the late change alone can withhold a safety
+    hart's mailbox load in every slot it owns. The retry marks of section ECO
+    revision limit this to one withhold per load. The models do not contain
+    the marks, so that bound rests on the argument given there and on the ECO
+    revision's test ``mailbox_retry``.
 
 Tests for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,6 +1068,9 @@ two stores of one row to one word           store row with lanes 0 and 1 to one 
 load behind an older store                  store row then load row of one hart to one bank: the load waits for the store and returns its data
 budget exhaustion                           budget 1 and two owned slots: the second owned slot goes to the best-effort harts
 shadow write after ``COMMIT``               shadow write right after ``COMMIT``, mid-frame: not acknowledged until slot 0, then applied and answered
+ring words back to back                     ``COMMIT`` then two table writes in consecutive ring cycles, then through words without a gap: both writes answered ``busy``, the response waits for the first empty cycle, no word lost or changed (``ring``)
+store at a core reset                       ``rst_n`` first sampled low at the end of a store's grant cycle, another store granted in the next cycle: the first is written whole, the second not at all, and every macro input changes only just after a ``clk`` edge (``core_reset``)
+mailbox load against a store loop           ECO revision, ``mailbox_retry``: hart 0 owns only slot 5 (budget 1) and has a load of word W at a lane head, hart 2 stores W from a 32-cycle loop that reaches slot 5 every frame: withheld once, hart 2's stores kept out of that bank in the next slot 5, load granted there
 ==========================================  ===================================================================================
 
 What is left out

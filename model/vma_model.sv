@@ -47,14 +47,11 @@ module vma_model #(
   logic ring_meta, ring_sync;
   logic core_reset_n, ring_reset_n;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      core_meta <= 1'b0;
-      core_sync <= 1'b0;
-    end else begin
-      core_meta <= 1'b1;
-      core_sync <= core_meta;
-    end
+  // the core reset is asserted through both stages as well, so it acts just after an edge
+  always_ff @(posedge clk) begin
+    core_meta <= rst_n;
+    core_sync <= core_meta;
+  end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n)
     if (!ring_rst_n) begin
@@ -220,14 +217,9 @@ module vma_model #(
     return address < 8'h20 || address == 8'h40 || address == 8'h41 || address == 8'h48;
   endfunction
 
+  // Called just after the edge that ends the last cycle before the reset, so a store
+  // granted at that edge is dropped and its word keeps the old value.
   task automatic core_reset_state();
-    // stores already granted may or may not reach the macro
-    for (int b = 0; b < BANKS; b++)
-      if (store_granted_valid[b])
-        for (int k = 0; k < 4; k++)
-          if (store_granted_strb[b][k])
-            memory_known[b][store_granted_row[b]][8*k +: 8] = 8'h00;
-
     ingress_valid = 1'b0;
     for (int h = 0; h < 4; h++) begin
       queue_count[h] = 0;

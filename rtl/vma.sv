@@ -81,14 +81,18 @@ module vma #(
   logic [3:0]              lat_max_clear;
   logic [3:0]              overrun_clear;
 
-  // reset synchronizers
-  vma_reset_sync core_reset_sync (
+  // The core reset is asserted through the synchronizer too, so a store in
+  // its write cycle never sees its select and data registers clear apart.
+  vma_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) core_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(north_scan_mode),
     .rst_sync_n(core_rst_n)
   );
 
+  // the ring domain has no macro behind it, so its reset still clears at once
   vma_reset_sync ring_reset_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),

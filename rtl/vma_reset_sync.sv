@@ -1,4 +1,6 @@
-module vma_reset_sync (
+module vma_reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
@@ -8,13 +10,23 @@ module vma_reset_sync (
   logic sync_meta;
   logic sync_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sync_meta <= 1'b0;
-      sync_q <= 1'b0;
-    end else begin
-      sync_meta <= 1'b1;
+  // With SYNC_ASSERT the reset also falls through both stages, so the clears
+  // it drives change only just after a clock edge. Logic in front of macro
+  // pins then never sees its registers clear between edges.
+  if (SYNC_ASSERT) begin : sync_assert
+    always_ff @(posedge clk) begin
+      sync_meta <= rst_n;
       sync_q <= sync_meta;
+    end
+  end else begin : async_assert
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sync_meta <= 1'b0;
+        sync_q <= 1'b0;
+      end else begin
+        sync_meta <= 1'b1;
+        sync_q <= sync_meta;
+      end
     end
   end
 

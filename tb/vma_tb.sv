@@ -245,15 +245,26 @@ module vma_tb;
     logic [31:0] word;
   } ring_event_t;
 
+  typedef struct {
+    bit          valid;
+    logic [31:0] word;
+  } ring_slot_t;
+
   logic [31:0] ring_tx [$];
   ring_event_t ring_rx [$];
   ring_event_t design_ring_rx [$];
+
+  // one entry per ring cycle, empty ones included, ahead of ring_tx
+  ring_slot_t  ring_script [$];
+  // the design's words by ring cycle
+  ring_event_t design_ring_log [$];
 
   logic [31:0] ring_requests [$];
   logic [31:0] ring_responses [$];
 
   // pin requests from the program
   logic rst_request = 1'b1;
+  logic rst_quarter_request = 1'b0;
   logic ring_rst_request = 1'b1;
   logic tick_request = 1'b0;
   logic scan_mode_request = 1'b0;
@@ -263,6 +274,7 @@ module vma_tb;
     // flags for forked processes, which would otherwise work on copies
     bit ring_busy;
     bit ring_done;
+    logic [31:0] ring_expected [longint];
     bit ticking;
     longint reset_cycle;
 
@@ -394,6 +406,92 @@ module vma_tb;
       return {2'(kind), 2'd0, 4'(node), address, data};
     endfunction
 
+    // a response as the node must send it, with the kind, node and address of the request,
+    // and the request's own data for a write
+    function logic [31:0] response_to(logic [31:0] request, int status, logic [15:0] read_data = 16'd0);
+      return {1'b1, request[30], 2'(status), request[27:16], request[30] ? request[15:0] : read_data};
+    endfunction
+
+    function ring_slot_t slot_of(logic [31:0] word);
+      ring_slot_t entry;
+      entry.valid = 1'b1;
+      entry.word = word;
+      return entry;
+    endfunction
+
+    function ring_slot_t empty_slot();
+      ring_slot_t entry;
+      entry.valid = 1'b0;
+      entry.word = '0;
+      return entry;
+    endfunction
+
+    // Plays one entry per ring cycle from the next falling edge of ring_clk and returns
+    // the ring cycle of the first, so a word that passes leaves in its ring cycle plus 2.
+    // Call right after ring_step.
+    task ring_play(ring_slot_t slots [$], output longint first);
+      if (ring_tx.size() != 0 || ring_script.size() != 0 || ring_requests.size() != 0)
+        fail("ring words played over other traffic");
+      first = ring_cycle;
+      foreach (slots[k])
+        ring_script.push_back(slots[k]);
+    endtask
+
+    // plays the entries from the falling edge after the design's response is seen, and
+    // returns the ring cycle of the first entry
+    task ring_play_after(logic [31:0] response, ring_slot_t slots [$], output longint first);
+      first = -1;
+      for (int waited = 0; waited < RING_WAIT_CYCLES; waited++) begin
+        @(negedge ring_clk);
+        #0.01;
+        foreach (design_ring_log[k])
+          if (design_ring_log[k].word == response) begin
+            first = ring_cycle + 1;
+            foreach (slots[j])
+              ring_script.push_back(slots[j]);
+            return;
+          end
+      end
+      fail($sformatf("no response %08h to play behind", response));
+    endtask
+
+    // Every word that the design sent in the window is expected in its ring cycle. The
+    // model's words of the window are dropped, so that no later request takes one of
+    // them for its own response.
+    function void check_ring_outputs(longint first, longint last, string what);
+      logic [31:0] seen [longint];
+      ring_rx.delete();
+      foreach (design_ring_log[k])
+        if (design_ring_log[k].cycle >= first && design_ring_log[k].cycle <= last)
+          seen[design_ring_log[k].cycle] = design_ring_log[k].word;
+      foreach (ring_expected[c])
+        if (!seen.exists(c))
+          fail($sformatf("%s: ring cycle %0d lost %08h", what, c - first, ring_expected[c]));
+        else if (seen[c] != ring_expected[c])
+          fail($sformatf("%s: ring cycle %0d carries %08h, expected %08h", what, c - first, seen[c], ring_expected[c]));
+      foreach (seen[c])
+        if (!ring_expected.exists(c))
+          fail($sformatf("%s: ring cycle %0d carries %08h, expected nothing", what, c - first, seen[c]));
+    endfunction
+
+    // the cycle of the one response in the window that is not yet expected elsewhere
+    function longint find_response(longint first, longint last, logic [31:0] response, string what);
+      longint found = -1;
+      int count = 0;
+      foreach (design_ring_log[k])
+        if (design_ring_log[k].cycle >= first && design_ring_log[k].cycle <= last
+            && !ring_expected.exists(design_ring_log[k].cycle) && design_ring_log[k].word == response) begin
+          found = design_ring_log[k].cycle;
+          count++;
+        end
+      if (count != 1) begin
+        fail($sformatf("%s: response %08h sent %0d times", what, response, count));
+        return -1;
+      end
+      ring_expected[found] = response;
+      return found;
+    endfunction
+
     // waits for the response to one request of this node
     task ring_wait_response(logic [31:0] request, output logic [31:0] response);
       int waited = 0;
@@ -468,10 +566,11 @@ module vma_tb;
       fail("commit still pending");
     endtask
 
+    // rst_n low for `cycles` samples, and reset_cycle the first cycle in reset
     task core_reset(int cycles);
       step();
       rst_request = 1'b0;
-      reset_cycle = cycle;
+      reset_cycle = cycle + 2;
       for (int h = 0; h < 4; h++)
         row_queue[h].delete();
       step(cycles);
@@ -479,11 +578,13 @@ module vma_tb;
       rst_request = 1'b1;
     endtask
 
+    // the core reset acts at the second edge that samples rst_n low, and nothing is
+    // judged before it has
     task start();
       #1;
       rst_request = 1'b0;
       ring_rst_request = 1'b0;
-      step(2);
+      step(4);
       checking = 1'b1;
       step(3);
       ring_step(2);
@@ -632,6 +733,7 @@ module vma_tb;
     endtask
 
     task run_ordering();
+      longint waiting_since;
       longint sent_store, sent_load, sent_a, sent_b;
       logic [15:0] latency;
       Row r;
@@ -800,6 +902,39 @@ module vma_tb;
         if (h >= 2)
           expect_equal("latency after rows without elements", 13, latency);
       end
+
+      // Nor is it measured while it waits behind rows in the lower row slots. Hart 0 owns
+      // every slot and claims every lane with a stream of loads to bank 6, so the load
+      // rows of the best-effort harts wait at their lane heads until the stream ends.
+      for (int s = 0; s < 32; s++)
+        ring_write(8'(s), 16'd4);
+      ring_write(8'h40, 16'd32);
+      commit_and_wait();
+      for (int depth = 1; depth < QUEUE_ROWS; depth++) begin
+        logic [15:0] previous [4];
+        for (int h = 2; h < 4; h++)
+          ring_read(8'h50 + 8'(h), previous[h]);
+        for (int n = 0; n < 16; n++)
+          push_row(conflict_row(0, 1'b0, 6, 9'h080 + 9'(8 * (n % 4))));
+        step(8);
+        waiting_since = cycle;
+        for (int h = 2; h < 4; h++) begin
+          for (int d = 0; d < depth; d++)
+            push_row(unit_row(h, 1'b0, 12'h500 + 12'(8 * d)));
+          push_row(make_row(h, 1'b0));
+        end
+        step(12);
+        for (int h = 2; h < 4; h++)
+          ring_expect(8'h50 + 8'(h), previous[h]);
+        if (row_queue[2].size() + row_queue[3].size() != 0
+            || notices_between(2, waiting_since, cycle) + notices_between(3, waiting_since, cycle) != 0)
+          fail($sformatf("best-effort rows did not wait behind the stream of hart 0 at depth %0d", depth));
+        wait_idle();
+      end
+      for (int s = 0; s < 32; s++)
+        ring_write(8'(s), 16'(4 + s % 4));
+      ring_write(8'h40, 16'd8);
+      commit_and_wait();
     endtask
 
     // grant and credit cycles of the safety harts, relative to slot 0
@@ -1066,6 +1201,7 @@ module vma_tb;
     endtask
 
     task run_ring();
+      int held_offset;
       logic [15:0] data;
       logic [31:0] response;
       logic [31:0] words [$];
@@ -1211,6 +1347,260 @@ module vma_tb;
       ring_expect(8'h56, 16'd0);
       ring_write(8'h22, 16'd1);
       ring_expect(8'h22, 16'd6);
+
+      ring_writes_behind_commit(held_offset);
+      ring_response_in_traffic();
+      ring_held_write_in_traffic(held_offset);
+    endtask
+
+    // Two shadow writes in consecutive ring cycles behind a COMMIT, first with the COMMIT
+    // already answered and then with all three back to back. Only the first request of
+    // each group is taken, and the others are refused busy in their own place.
+    task writes_behind_commit(bit together, int offset, output bit held);
+      logic [15:0] old_first, old_second;
+      logic [31:0] commit, first, second;
+      ring_slot_t slots [$];
+      longint start;
+      longint behind;
+      int held_before;
+      string what;
+
+      what = $sformatf("%s at slot %0d", together ? "COMMIT and two writes" : "two writes behind COMMIT", offset);
+      ring_read(8'h0A, old_first);
+      ring_read(8'h0B, old_second);
+      commit = ring_word(1, RING_NODE, 8'h48, 16'd0);
+      first = ring_word(1, RING_NODE, 8'h0A, old_first ^ 16'd3);
+      second = ring_word(1, RING_NODE, 8'h0B, old_second ^ 16'd5);
+      while (current_slot() != offset)
+        step();
+      held_before = model.held_writes;
+      ring_step();
+      design_ring_log.delete();
+      ring_expected.delete();
+      slots.push_back(slot_of(commit));
+      if (together) begin
+        // words for other nodes follow without a gap, so the response to the COMMIT
+        // waits for the first empty cycle
+        slots.push_back(slot_of(first));
+        slots.push_back(slot_of(second));
+        for (int j = 3; j < 17; j++)
+          slots.push_back(slot_of(passing_word(j + offset)));
+        ring_play(slots, start);
+        ring_step(70);
+        foreach (slots[j])
+          if (j > 0)
+            ring_expected[start + j + 2] = (j < 3) ? response_to(slots[j].word, 2) : slots[j].word;
+        ring_expected[start + 19] = response_to(commit, 0);
+      end else begin
+        ring_play(slots, start);
+        slots.delete();
+        slots.push_back(slot_of(first));
+        slots.push_back(slot_of(second));
+        ring_play_after(response_to(commit, 0), slots, behind);
+        ring_step(60);
+        void'(find_response(start, start + 69, response_to(commit, 0), what));
+        ring_expected[behind + 3] = response_to(second, 2);
+        void'(find_response(start, start + 69, response_to(first, 0), what));
+      end
+      check_ring_outputs(start, start + 69, what);
+      held = !together && model.held_writes != held_before;
+
+      ring_expect(8'h0A, together ? old_first : old_first ^ 16'd3);
+      ring_expect(8'h0B, old_second);
+      commit_and_wait();
+    endtask
+
+    // returns the first slot at which the write was held
+    task ring_writes_behind_commit(output int held_offset);
+      int count = 0;
+      bit held;
+      held_offset = -1;
+      for (int offset = 0; offset < 32; offset++) begin
+        writes_behind_commit(1'b0, offset, held);
+        count += int'(held);
+        if (held && held_offset < 0)
+          held_offset = offset;
+      end
+      for (int offset = 0; offset < 32; offset += 5)
+        writes_behind_commit(1'b1, offset, held);
+      $display("two writes behind COMMIT: %0d of 32 first writes held until slot 0", count);
+      if (count == 0)
+        fail("no shadow write was held behind the COMMIT");
+      ring_write(8'h0A, 16'd6);
+      ring_write(8'h0B, 16'd7);
+      commit_and_wait();
+    endtask
+
+    // a word for another node or a response, different in every cycle
+    function logic [31:0] passing_word(int index);
+      automatic int kind = index % 4;
+      automatic logic [3:0] node = (kind < 2) ? 4'(RING_NODE + 1 + index % 15) : 4'(index % 16);
+      automatic logic [1:0] status = (kind < 2) ? 2'd0 : 2'(index % 3);
+      return {2'(kind), status, node, 8'(index), 16'hA500 + 16'(index)};
+    endfunction
+
+    // A read response that becomes ready while passing words arrive back to back goes
+    // into the first free output cycle, and no passing word is lost or changed. The
+    // response time is first measured on an idle ring at the same phase of ring_clk
+    // against clk, which repeats every five ring cycles.
+    task ring_response_in_traffic();
+      logic [15:0] limit;
+      logic [31:0] request;
+      logic [31:0] answer;
+
+      ring_read(8'h59, limit);
+      request = ring_word(0, RING_NODE, 8'h59, 16'd0);
+      answer = response_to(request, 0, limit);
+      for (int phase = 0; phase < 5; phase++) begin
+        automatic ring_slot_t slots [$];
+        automatic longint start, idle;
+        automatic int delay;
+        automatic string what = $sformatf("response among passing words, phase %0d", phase);
+
+        ring_step();
+        while (ring_cycle % 5 != phase)
+          ring_step();
+        design_ring_log.delete();
+        ring_expected.delete();
+        slots.push_back(slot_of(request));
+        ring_play(slots, start);
+        ring_step(30);
+        idle = find_response(start, start + 29, answer, "response on an idle ring");
+        check_ring_outputs(start, start + 29, "response on an idle ring");
+        // the response takes the output cycle of input cycle 4 or 5 after its request
+        delay = int'(idle - start);
+        if (idle < 0 || delay < 6 || delay > 7) begin
+          fail($sformatf("%s: idle response after %0d ring cycles", what, delay));
+          continue;
+        end
+
+        // every cycle busy around the point where the response is ready, two requests
+        // for the node refused on the way, then two free cycles
+        ring_step();
+        while (ring_cycle % 5 != phase)
+          ring_step();
+        design_ring_log.delete();
+        ring_expected.delete();
+        slots.delete();
+        slots.push_back(slot_of(request));
+        for (int j = 1; j <= delay + 6; j++) begin
+          automatic logic [31:0] word = passing_word(16 * phase + j);
+          if (j == 1 || j == delay + 4 || j == delay + 5) begin
+            slots.push_back(empty_slot());
+            continue;
+          end
+          if (j == 2)
+            word = ring_word(0, RING_NODE, 8'h58, 16'd0);
+          else if (j == delay - 1)
+            word = ring_word(1, RING_NODE, 8'h5B, 16'h0042);
+          slots.push_back(slot_of(word));
+        end
+        ring_play(slots, start);
+        ring_step(delay + 14);
+        foreach (slots[j])
+          if (j > 0 && slots[j].valid)
+            ring_expected[start + j + 2] = (j == 2 || j == delay - 1) ? response_to(slots[j].word, 2) : slots[j].word;
+        ring_expected[start + delay + 6] = answer;
+        check_ring_outputs(start, start + delay + 13, what);
+      end
+      ring_expect(8'h5B, 16'hFF);
+    endtask
+
+    // A shadow write held by a pending commit is answered in a free cycle between passing
+    // words, and two requests for the node while it waits are refused busy in their own
+    // place. The
+    // frame is ten ring cycles long, so the slot at which a write behind a COMMIT was held
+    // holds it again.
+    task ring_held_write_in_traffic(int offset);
+      logic [15:0] old_value;
+      logic [31:0] commit;
+      logic [31:0] write;
+      ring_slot_t alone [$];
+      ring_slot_t slots [$];
+      longint first;
+      longint start;
+      int held_before;
+
+      if (offset < 0)
+        return;
+      ring_read(8'h0C, old_value);
+      commit = ring_word(1, RING_NODE, 8'h48, 16'd0);
+      write = ring_word(1, RING_NODE, 8'h0C, old_value ^ 16'd6);
+      alone.push_back(slot_of(commit));
+      slots.push_back(slot_of(write));
+      for (int j = 1; j < 60; j++)
+        if (j % 4 == 0)
+          slots.push_back(empty_slot());
+        else if (j == 2 || j == 5)
+          slots.push_back(slot_of(ring_word(0, RING_NODE, 8'h40 + 8'(j % 4), 16'd0)));
+        else
+          slots.push_back(slot_of(passing_word(j)));
+      while (current_slot() != offset)
+        step();
+      held_before = model.held_writes;
+      ring_step();
+      design_ring_log.delete();
+      ring_expected.delete();
+      ring_play(alone, first);
+      ring_play_after(response_to(commit, 0), slots, start);
+      ring_step(66);
+      void'(find_response(first, start + 65, response_to(commit, 0), "held write among passing words"));
+      foreach (slots[j])
+        if (j > 0 && slots[j].valid)
+          ring_expected[start + j + 2] = (j == 2 || j == 5) ? response_to(slots[j].word, 2) : slots[j].word;
+      void'(find_response(first, start + 65, response_to(write, 0), "held write among passing words"));
+      check_ring_outputs(first, start + 65, "held write among passing words");
+      if (model.held_writes == held_before)
+        fail($sformatf("write among passing words at slot %0d was not held", offset));
+      ring_expect(8'h0C, old_value ^ 16'd6);
+      ring_write(8'h0C, old_value);
+      commit_and_wait();
+    endtask
+
+    // Words played while ring_rst_n is low, and in the last ring cycle of the reset, are
+    // not captured: nothing leaves the node for them and nothing is applied. A request in
+    // the first ring cycle after the reset ends is answered normally.
+    task ring_reset_boundary();
+      logic [15:0] limit;
+      logic [15:0] other_limit;
+      logic [31:0] request;
+      longint start;
+      longint answered;
+
+      ring_read(8'h58, limit);
+      ring_read(8'h5B, other_limit);
+      ring_step();
+      design_ring_log.delete();
+      ring_expected.delete();
+      start = ring_cycle;
+      ring_rst_request = 1'b0;
+      for (int k = 0; k < 5; k++) begin
+        case (k % 4)
+          0: ring_script.push_back(slot_of(ring_word(1, RING_NODE, 8'h5B, other_limit ^ 16'h0011)));
+          1: ring_script.push_back(slot_of(ring_word(0, RING_NODE, 8'h58, 16'd0)));
+          2: ring_script.push_back(slot_of(passing_word(k)));
+          default: ring_script.push_back(slot_of(passing_word(k + 2)));
+        endcase
+        ring_step();
+      end
+      ring_rst_request = 1'b1;
+      ring_script.push_back(slot_of(ring_word(1, RING_NODE, 8'h5B, other_limit ^ 16'h0022)));
+      ring_step();
+      if (!ring_rst_n)
+        fail("ring_rst_n still low one ring edge after its release");
+      // sampled by the second edge at which ring_rst_n is high, which ends the reset
+      ring_script.push_back(slot_of(passing_word(9)));
+      ring_step();
+      request = ring_word(0, RING_NODE, 8'h58, 16'd0);
+      ring_script.push_back(slot_of(request));
+      ring_step(30);
+      answered = find_response(start, ring_cycle - 1, response_to(request, 0, limit), "request right after a ring reset");
+      check_ring_outputs(start, ring_cycle - 1, "words across a ring reset");
+      if (answered >= 0)
+        $display("request in the first ring cycle after the ring reset answered %0d ring cycles later",
+                 answered - (start + 7));
+      ring_expect(8'h5B, other_limit);
+      ring_expect(8'h58, limit);
     endtask
 
     task stream_all_harts(int rows);
@@ -1235,7 +1625,7 @@ module vma_tb;
 
       answered = '{0, 0, 0, 0};
       for (int phase = 0; phase < 5; phase++)
-        for (int delay = 3; delay < 13; delay++) begin
+        for (int delay = 1; delay < 13; delay++) begin
           automatic longint issued;
           if (!write)
             ring_write(address, value);
@@ -1286,6 +1676,70 @@ module vma_tb;
         fail($sformatf("%s: the reset fell right after the acknowledge only %0d times", what, hits.size()));
       if (answered[0] == 0 || answered[1] == 0)
         fail($sformatf("%s: the sweep did not reach both outcomes", what));
+    endtask
+
+    // Two unit-stride store rows in consecutive cycles, of hart 3 in cycle 0 and of hart 2
+    // in cycle 1, each granted in its own cycle 2 with its data on din0 in its cycle 3.
+    // rst_n falls a quarter period into cycle `fall` of the first row, and both rows are
+    // read back. An outcome of 0 takes the old or the new word, 1 only the new, 2 only the
+    // old, and never a mix of the two.
+    task store_under_reset(int fall, int first_outcome, int second_outcome, string what);
+      longint sent;
+      longint pushed;
+      Row old_rows [2];
+      Row new_rows [2];
+      int outcome [2];
+
+      // every byte of a new word differs from the old one, so a mix shows
+      for (int r = 0; r < 2; r++) begin
+        old_rows[r] = unit_row(3 - r, 1'b1, r ? 12'hE80 : 12'hE00, 32'h0123_4567 * (r + 1) + 32'(fall));
+        new_rows[r] = make_row(3 - r, 1'b1);
+        for (int l = 0; l < 8; l++)
+          new_rows[r].set(l, old_rows[r].addr[12*l +: 12], ~old_rows[r].data[32*l +: 32]);
+      end
+      outcome[0] = first_outcome;
+      outcome[1] = second_outcome;
+      send_row(old_rows[0], sent);
+      send_row(old_rows[1], sent);
+      wait_idle();
+
+      // with the queues empty and every credit back, a row is on the pins in the cycle
+      // in which it is pushed
+      pushed = cycle;
+      for (int k = 0; k < 3; k++) begin
+        if (k < 2)
+          push_row(new_rows[k]);
+        if (k == fall - 1) begin
+          rst_request = 1'b0;
+          rst_quarter_request = 1'b1;
+        end
+        step();
+      end
+      if (sent_log[3][sent_log[3].size() - 1] != pushed || sent_log[2][sent_log[2].size() - 1] != pushed + 1)
+        fail($sformatf("%s: store rows not sent in the cycles they were pushed", what));
+      if (fall == 3 && (!model.store_granted_valid[0] || !model.store_granted_valid[7]))
+        fail($sformatf("%s: first store row not in its write cycle", what));
+      step(3);
+      #(period_ns / 4.0);
+      rst_request = 1'b1;
+      while (!ref_west_req_ready)
+        step();
+      step(QUEUE_ROWS + 1);
+
+      for (int r = 0; r < 2; r++) begin
+        send_row(unit_row(3 - r, 1'b0, r ? 12'hE80 : 12'hE00), sent);
+        wait_idle();
+        for (int l = 0; l < 8; l++) begin
+          automatic int k = load_index(3 - r, l, sent);
+          automatic logic [31:0] old_word = old_rows[r].data[32*l +: 32];
+          automatic logic [31:0] new_word = new_rows[r].data[32*l +: 32];
+          if (k < 0)
+            fail($sformatf("%s: row %0d lane %0d returned nothing", what, r, l));
+          else if (!(outcome[r] != 2 && load_log[k].data == new_word) && !(outcome[r] != 1 && load_log[k].data == old_word))
+            fail($sformatf("%s: row %0d lane %0d holds %08h, old %08h, new %08h", what, r, l,
+                           load_log[k].data, old_word, new_word));
+        end
+      end
     endtask
 
     task run_core_reset();
@@ -1358,9 +1812,9 @@ module vma_tb;
       wait_idle();
 
       // write applied twice across a core reset, and response captured while it changes
-      reset_after_acknowledge(1'b1, 8'h01, 16'd0, 16'd5, 3, "shadow write, core reset of 3 cycles");
-      reset_after_acknowledge(1'b0, 8'h58, 16'h0035, 16'hFF, 2, "limit read, core reset of 2 cycles");
-      reset_after_acknowledge(1'b1, 8'h5B, 16'h0021, 16'hFF, 2, "limit write, core reset of 2 cycles");
+      reset_after_acknowledge(1'b1, 8'h01, 16'd0, 16'd5, 4, "shadow write, rst_n low for 4 cycles");
+      reset_after_acknowledge(1'b0, 8'h58, 16'h0035, 16'hFF, 3, "limit read, rst_n low for 3 cycles");
+      reset_after_acknowledge(1'b1, 8'h5B, 16'h0021, 16'hFF, 3, "limit write, rst_n low for 3 cycles");
       stream_all_harts(4);
       wait_idle();
 
@@ -1392,6 +1846,11 @@ module vma_tb;
       stream_all_harts(2);
       ring_expect(8'h21, 16'd5);
       wait_idle();
+
+      // rst_n falls in the first row's write cycle, its grant cycle and the cycle before
+      store_under_reset(3, 0, 0, "rst_n low in the write cycle of a store");
+      store_under_reset(2, 1, 2, "rst_n low in the grant cycle of a store");
+      store_under_reset(1, 2, 2, "rst_n low in the cycle before the grant of a store");
     endtask
 
     task run_ring_reset();
@@ -1434,6 +1893,8 @@ module vma_tb;
 
       // the core kept its table through the ring reset
       ring_expect(8'h42, 16'd8);
+
+      ring_reset_boundary();
     endtask
 
     task run_no_credit();
@@ -1608,11 +2069,20 @@ module vma_tb;
   // processes on writes that a class method makes to module variables
   always @(posedge clk or negedge clk) begin
     #0.015;
-    rst_n = rst_request;
+    if (!rst_quarter_request)
+      rst_n = rst_request;
     ring_rst_n = ring_rst_request;
     north_tick = tick_request;
     north_scan_mode = scan_mode_request;
   end
+
+  // rst_n falls a quarter period into the cycle that starts at the next rising edge
+  always @(posedge clk)
+    if (rst_quarter_request) begin
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      rst_quarter_request = 1'b0;
+    end
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1634,7 +2104,7 @@ module vma_tb;
     automatic int pick = -1;
 
     // frame position
-    if (!ref_west_req_ready) begin
+    if (!ref_west_req_ready || !checking) begin
       frame_slot = 0;
       next_slot = 0;
       tick_last = 1'b0;
@@ -1685,7 +2155,7 @@ module vma_tb;
     west_req_addr = '0;
     west_req_data = '0;
     west_req_strb = '0;
-    if (!ref_west_req_ready) begin
+    if (!ref_west_req_ready || !checking) begin
       for (int h = 0; h < 4; h++)
         credits[h] = 0;
     end else begin
@@ -1730,12 +2200,18 @@ module vma_tb;
         compare("south_ring_out_data", 256'(ref_south_ring_out_data), 256'(dut_south_ring_out_data));
       if (ref_south_ring_out_valid)
         ring_rx.push_back('{ring_cycle, ref_south_ring_out_data});
-      if (dut_south_ring_out_valid)
+      if (dut_south_ring_out_valid) begin
         design_ring_rx.push_back('{cycle, dut_south_ring_out_data});
+        design_ring_log.push_back('{ring_cycle, dut_south_ring_out_data});
+      end
     end
     south_ring_in_valid = 1'b0;
     south_ring_in_data = '0;
-    if (ring_tx.size() != 0) begin
+    if (ring_script.size() != 0) begin
+      automatic ring_slot_t next = ring_script.pop_front();
+      south_ring_in_valid = next.valid;
+      south_ring_in_data = next.valid ? next.word : 32'd0;
+    end else if (ring_tx.size() != 0) begin
       south_ring_in_valid = 1'b1;
       south_ring_in_data = ring_tx.pop_front();
     end
