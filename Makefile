@@ -17,19 +17,29 @@ SDC := constraints/vma_func.sdc constraints/vma_shift.sdc
 KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS := $(BUILD)/views/$(MACRO).lef $(BUILD)/views/$(MACRO)_TT_1p8V_25C.lib
+CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+STREAM_LEFS := $(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(CELLS)/lef/sky130_fd_sc_hd.lef $(BUILD)/views/$(MACRO).lef
+STREAM_GDS := $(CELLS)/gds/sky130_fd_sc_hd.gds $(KIT)/gds/$(MACRO).gds
 
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 export RTL_FILES := $(RTL)
 
-.PHONY: all synth floorplan pdn place check-floorplan check-reserve model bench function early ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds views check-floorplan check-macro-inputs check-reserve pin-check four-state scan-shift model bench function early ci signoff clean FORCE
 
-all: place
+all: views
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_final.odb
+final: $(BUILD)/handoff/vma.v
+gds: $(BUILD)/6_final.gds
+views: gds final $(foreach corner,$(CORNERS),$(BUILD)/handoff/vma_$(corner).lib)
 
 # content stamps: a stage reruns when the text of one of its inputs changes, and
 # each stage reads only the platform section and its own sections of the setup
@@ -42,7 +52,10 @@ endef
 $(eval $(call stamp,synth,$(RTL) flow/vma/synth.tcl,synthesis))
 $(eval $(call stamp,floorplan,$(LIB) flow/vma/floorplan.tcl $(SDC),floorplan|scan replacement))
 $(eval $(call stamp,pdn,$(LIB) flow/vma/pdn.tcl,power grid))
-$(eval $(call stamp,place,$(LIB) flow/vma/place.tcl $(SDC),placement and routing))
+$(eval $(call stamp,place,$(LIB) flow/vma/place.tcl flow/vma/scan_stitch.tcl $(SDC),placement and routing|scan chains))
+$(eval $(call stamp,cts,$(LIB) flow/vma/cts.tcl $(SDC),clock tree))
+$(eval $(call stamp,route,$(LIB) flow/vma/route.tcl,placement and routing|routing))
+$(eval $(call stamp,finish,$(LIB) flow/vma/finish.tcl flow/vma/timing_model.tcl flow/vma/stream.py $(SDC),hand-off))
 
 # run-time macro views
 $(BUILD)/views/$(MACRO).lef: $(KIT)/lef/$(MACRO).lef
@@ -71,9 +84,33 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place.md5
 	start=$$SECONDS; QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/vma/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log; \
 	  echo "place $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
-# floorplan and flow settings against the plan; UTIL_MAX bounds the utilization until the outline is fixed
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/cts.md5
+	start=$$SECONDS; $(OPENROAD) flow/vma/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log; \
+	  echo "cts $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
+
+$(BUILD)/6_final.odb: $(BUILD)/5_cts.odb $(BUILD)/stamps/route.md5
+	start=$$SECONDS; $(OPENROAD) flow/vma/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log; \
+	  echo "route $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
+
+# hand-off: netlist, DEF, abstract, parasitics and constraints, then GDS and one Liberty view per corner
+$(BUILD)/handoff/vma.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb $(BUILD)/stamps/finish.md5
+	start=$$SECONDS; QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/vma/finish.tcl 2>&1 | tee $(BUILD)/logs/6_finish.log; \
+	  echo "finish $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+	$(PYTHON) flow/vma/stream.py $(DESIGN) $< $@ "$(STREAM_LEFS)" "$(STREAM_GDS)" $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(BUILD)/handoff/vma_%.lib: $(BUILD)/handoff/vma.v
+	CORNER=$* $(OPENROAD) flow/vma/timing_model.tcl 2>&1 | tee $(BUILD)/logs/6_lib_$*.log
+
+# floorplan, scan chains and flow settings against the plan; UTIL_MAX bounds the utilization
+# of a placed database, and the routed one is held to the target itself
 check-floorplan: $(BUILD)/4_place.odb
 	CHECK_DB=$< UTIL_MAX=$(UTIL_MAX) $(OPENROAD) scripts/check_floorplan.tcl
+
+# no reset port may reach a macro input through register clears
+check-macro-inputs: $(BUILD)/2_floorplan.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_macro_inputs.tcl
 
 SIGNOFF := signoff run signoff/vma.toml -j $(THREADS)
 
@@ -93,11 +130,40 @@ function:
 check-reserve: $(BUILD)/4_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_reserve.tcl 2>&1 | tee $(BUILD)/reports/reserve.txt
 
+# every bench run with a check on each macro's input pins bound in; the bench itself may not
+# reach inside the design
+pin-check:
+	$(PYTHON) tb/macro_pin_check.py build/checks/macro_pins
+
+# a short four-state simulation of the synthesized netlist: no control output unknown after reset
+four-state: $(BUILD)/1_synth.v
+	NETLIST=$< bash scripts/four_state/run.sh
+
+# a pattern through every scan chain of the placed netlist
+scan-shift: $(BUILD)/4_place.odb
+	NETLIST=$(BUILD)/4_place.v CHAINS=$(BUILD)/reports/scan_chains.txt bash scripts/scan_shift/run.sh
+
 # constraints and taps on the placed database
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
 
-ci: function check-floorplan early
+ci: function pin-check check-macro-inputs check-floorplan early
+
+# every level from its sources to GDS and the hand-off views, then the sign-off command and
+# the project's own checks on the routed database; every check runs, and any failure fails
+FINAL_DB := $(BUILD)/6_final.odb
+FINAL_SPEF := $(BUILD)/handoff/vma.spef
+signoff: views
+	@mkdir -p build/checks
+	status=0; \
+	CHECK_DB=$(FINAL_DB) UTIL_MIN=0.44 UTIL_MAX=0.46 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/checks/floorplan.txt || status=1; \
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/check_reserve.tcl 2>&1 | tee build/checks/reserve.txt || status=1; \
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_macro_inputs.tcl 2>&1 | tee build/checks/macro_inputs.txt || status=1; \
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee build/checks/clock_tree.txt || status=1; \
+	NETLIST=$(BUILD)/handoff/vma.v bash scripts/four_state/run.sh 2>&1 | tee build/checks/four_state.txt || status=1; \
+	NETLIST=$(BUILD)/handoff/vma.v CHAINS=$(BUILD)/reports/scan_chains.txt bash scripts/scan_shift/run.sh 2>&1 | tee build/checks/scan_shift.txt || status=1; \
+	$(SIGNOFF) --out build/signoff/full || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -99,6 +99,14 @@ proc floorplan_regions {} {
     dict set regions ring [list $spine_x0 [$core yMin] $spine_x1 $ring_y1]
     dict set regions spine_lower [list $spine_x0 $ring_y1 $spine_x1 [$box(2,left) yMin]]
     dict set regions spine_upper [list $spine_x0 [$box(3,left) yMax] $spine_x1 [$core yMax]]
+    dict set regions margin_west_lower [list [$core xMin] [$core yMin] [$box(1,left) xMin] $street_y0]
+    dict set regions margin_west_upper [list [$core xMin] $street_y1 [$box(1,left) xMin] [$core yMax]]
+    dict set regions margin_east_lower [list [$box(1,right) xMax] [$core yMin] [$core xMax] $street_y0]
+    dict set regions margin_east_upper [list [$box(1,right) xMax] $street_y1 [$core xMax] [$core yMax]]
+    foreach column {left right} {
+        dict set regions margin_bottom_$column [list [$box(1,$column) xMin] [$core yMin] [$box(1,$column) xMax] [$box(1,$column) yMin]]
+        dict set regions margin_top_$column [list [$box(4,$column) xMin] [$box(4,$column) yMax] [$box(4,$column) xMax] [$core yMax]]
+    }
     foreach column {left right} {
         set x0 [$box(1,$column) xMin]
         set x1 [$box(1,$column) xMax]

@@ -1,6 +1,7 @@
-# usage: CHECK_DB=build/vma/4_place.odb UTIL_MAX=0.60 openroad -no_init -exit scripts/check_floorplan.tcl
+# usage: CHECK_DB=build/vma/4_place.odb UTIL_MAX=0.60 [UTIL_MIN=0.44] openroad -no_init -exit scripts/check_floorplan.tcl
 set database $::env(CHECK_DB)
 set utilization_bound $::env(UTIL_MAX)
+set utilization_floor [expr {[info exists ::env(UTIL_MIN)] ? $::env(UTIL_MIN) : 0.0}]
 if {![info exists ::env(BUILD_DIR)]} { set ::env(BUILD_DIR) [file dirname $database] }
 if {![info exists ::env(FLOW_DIR)]} { set ::env(FLOW_DIR) flow }
 source $::env(FLOW_DIR)/vma/setup.tcl
@@ -207,6 +208,102 @@ foreach {side bus width} {west west_req_data 32 east east_load_data 32} {
     verdict $ordered lane_order "$side lanes 0 to 7 run up the edge"
 }
 
+# scan chains
+# each chain is followed from its scan input port through scan data pins to its scan output
+# port, across any buffers that repair put on the way, and its flops must share one clock
+proc buffer_cell {master} {
+    return [expr {[llength [lsearch -all -inline [lmap term [$master getMTerms] {$term getIoType}] INPUT]] == 1
+                  && [regexp {__(buf|clkbuf|dlygate|dlymetal)} [$master getName]]}]
+}
+
+proc next_in_chain {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set current [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$current getBTerms] {
+            if {[string match north_scan_out* [$term getName]]} { lappend found [list port [$term getName]] }
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[buffer_cell [$inst getMaster]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return none }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { return none }
+        set net [$input getNet]
+    }
+    return none
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+}
+set chained 0
+set chain 0
+foreach {clock count} $scan_chains {
+    for {set part 0} {$part < $count} {incr part} {
+        set port [$block findBTerm "north_scan_in\[$chain\]"]
+        set length 0
+        set ending ""
+        set domains {}
+        set problem ""
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            set problem "no scan input net"
+        } else {
+            set net [$port getNet]
+            set last NULL
+            while {1} {
+                set found [next_in_chain $net]
+                if {[llength $found] != 1} {
+                    set problem "[llength $found] successors after [expr {$last eq "NULL" ? "the input" : [$last getName]}]"
+                    break
+                }
+                lassign [lindex $found 0] kind object
+                if {$kind eq "port"} {
+                    set ending $object
+                    break
+                }
+                incr length
+                if {$length > $scan_flops} { set problem "loop"; break }
+                set last $object
+                dict set domains [clock_root $object] 1
+                set net [[$object findITerm Q] getNet]
+            }
+        }
+        incr chained $length
+        set end_name [expr {$last ne "NULL" ? [[[$last findITerm Q] getNet] getName] : ""}]
+        verdict [expr {$problem eq "" && $ending eq "north_scan_out\[$chain\]" && [dict keys $domains] eq [list $clock]
+                       && ![string match $synchronizer_first_stage $end_name]}] scan_chain \
+            [format "chain %d: %d flops on %s to %s%s" $chain $length [join [dict keys $domains] ,] $ending \
+                [expr {$problem ne "" ? ", $problem" : ""}]]
+        incr chain
+    }
+}
+verdict [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops scan flops on the chains"
+
 # routing layers and grid
 verdict [expr {$signal_layers eq $plan_signal_layers}] routing_layers "flow signal layers $signal_layers, plan $plan_signal_layers"
 verdict [expr {$grid_layer eq $plan_grid_layer}] grid_layer "flow grid layer $grid_layer, plan $plan_grid_layer"
@@ -261,9 +358,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-verdict [expr {$utilization <= $utilization_bound}] utilization \
-    [format "%.1f%% (%.0f um2 of cells over %.0f um2 core less %.0f um2 of macros), bound %.1f%%, plan %.0f%% at the final outline" \
-        [expr {100 * $utilization}] $cell_area $core_area $macro_area [expr {100 * $utilization_bound}] [expr {100 * $plan_utilization}]]
+verdict [expr {$utilization <= $utilization_bound && $utilization >= $utilization_floor}] utilization \
+    [format "%.1f%% (%.0f um2 of cells over %.0f um2 core less %.0f um2 of macros), bounds %.1f%% to %.1f%%, plan %.0f%% at the final outline" \
+        [expr {100 * $utilization}] $cell_area $core_area $macro_area [expr {100 * $utilization_floor}] \
+        [expr {100 * $utilization_bound}] [expr {100 * $plan_utilization}]]
 
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }

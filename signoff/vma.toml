@@ -13,6 +13,11 @@ gds = "build/vma/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/vma/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["memory*/addr0*", "memory*/addr1*", "memory*/wmask0*"]
+reason = "the macro's typical-only Liberty asks 0.04 ns of input slew at these pins, which no sky130_fd_sc_hd driver gives at ss_100C_1v60; they are held to the design's 1.5 ns limit in the SDC"
 
 [[mode]]
 name = "func"

@@ -114,6 +114,14 @@ dict for {name region} [floorplan_regions] {
     create_blockage -region [list [to_um $x0] [to_um $y0] [to_um $x1] [to_um $y1]] -max_density $channel_max_density
 }
 
+# the side margins beside the macro columns and the top and bottom margins carry the macros'
+# outer pins; cells placed there sit far from the logic they serve, so they are kept out
+dict for {name region} [floorplan_regions] {
+    if {![string match margin_* $name]} continue
+    lassign $region x0 y0 x1 y1
+    create_blockage -region [list [to_um $x0] [to_um $y0] [to_um $x1] [to_um $y1]]
+}
+
 # pins
 proc bus_bits {port width {first 0} {count 0}} {
     if {$count == 0} { set count $width }

@@ -24,12 +24,17 @@ repair_design -pre_placement
 # routability mode and the route adjustments are left out here, because the placer reads
 # them as cell inflation and packs the rest of the street too densely
 global_placement -timing_driven -density $place_density
+
+# scan chains, stitched in placement order before the wires are estimated, because the
+# estimate does not follow connections changed in the database
+source $::env(FLOW_DIR)/vma/scan_stitch.tcl
 estimate_parasitics -placement
 
-# the partial blockages over the channels steer only the global placer: the legalizer
-# takes them as hard, and the return registers belong in the channels beside dout1
+# the blockages steer only the global placer: the legalizer takes the partial ones over the
+# channels as hard, though the return registers belong there beside dout1, and the checker
+# counts the taps and row ends under the margin keep-outs as misplaced
 foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+    odb::dbBlockage_destroy $blockage
 }
 
 # electrical repair and setup repair
@@ -43,6 +48,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 save_stage 4_place
+write_verilog $build_dir/4_place.v
 
 # reports, in the functional mode
 file mkdir $reports_dir
@@ -51,18 +57,8 @@ report_timing_summary $reports_dir/place_timing.txt $slow_corner
 report_design_area
 report_region_density $reports_dir/place_density.txt
 
-# congestion estimate
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-# a few rounds are enough for an estimate, and each takes about a minute at this size
-global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
-    -congestion_report_file $reports_dir/place_congestion.rpt
-
 # picture
-# cells are drawn only at several pixels each, so the layout is drawn large and scaled down;
-# the congestion map is left to the report file, since the heat map is not filled from a
-# global route run in a batch session
+# cells are drawn only at several pixels each, so the layout is drawn large and scaled down
 save_image -width [expr {4 * $picture_width}] -display_option {Nets/* false} $reports_dir/place_layout_large.png
 exec convert $reports_dir/place_layout_large.png -resize ${picture_width}x -colors 32 PNG8:$reports_dir/place_layout.png 2>@ stderr
 file delete $reports_dir/place_layout_large.png

@@ -90,3 +90,30 @@ set wire_rc_signal met2
 set wire_rc_clock met4
 set picture_width 380
 set setup_margin 0.0
+
+# scan chains
+set scan_chains {clk 8 ring_clk 1}
+set scan_bin 40.0
+set synchronizer_first_stage *sync_meta*
+
+# clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set clock_macro_cluster_size 4
+set clock_macro_cluster_diameter 500
+set hold_margin 0.1
+set hold_buffer_percent 10
+set legalize_displacement {1500 300}
+
+# routing
+set route_iterations 50
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 30}]
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin 30
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# hand-off
+set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

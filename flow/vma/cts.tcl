@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/vma/setup.tcl
+
+open_stage 4_place 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# clock trees
+# both trees take every flop, the twelve queue clock gates and, for clk, the sixteen macro
+# clock pins; sinks are clustered so that each leaf buffer drives a small local group
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
+    -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load -obstruction_aware
+set_propagated_clock [all_clocks]
+
+# the port budgets count from the mean clock arrival, which exists only now
+set ::clock_tree_built 1
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_layer_estimates
+estimate_parasitics -placement
+
+detailed_placement
+report_clock_skew -setup > $reports_dir/cts_skew.txt
+report_clock_latency -clock clk > $reports_dir/cts_latency_clk.txt
+report_clock_latency -clock ring_clk > $reports_dir/cts_latency_ring_clk.txt
+
+# repair at both corners
+# setup and slew at the slow corner, hold at the fast one with a margin for the
+# difference between the placement estimate and the extracted wires
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# hold buffers gather at the dense queue rows, so the legalizer may carry them further
+detailed_placement -max_displacement $legalize_displacement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 5_cts
+
+set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]
+report_timing_summary $reports_dir/cts_timing_slow.txt $slow_corner
+report_timing_summary $reports_dir/cts_timing_fast.txt $fast_corner
+report_design_area

@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/vma/setup.tcl
+
+open_stage 5_cts 1
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# overflow is reported and judged from the report, and the run goes on so that every later
+# stage is seen on this database too
+global_route -allow_congestion -verbose -congestion_iterations $route_iterations \
+    -congestion_report_file $reports_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]
+report_timing_summary $reports_dir/groute_timing_slow.txt $slow_corner
+report_timing_summary $reports_dir/groute_timing_fast.txt $fast_corner
+unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
+
+# antennas
+# the macro inputs carry the gate area of the run-time LEF, so long nets into them get diodes too
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+save_stage 6_groute
+
+# detailed route
+detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+check_antennas -report_file $reports_dir/route_antennas.rpt
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage 6_final
