@@ -147,7 +147,7 @@ scan-shift: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
 
-ci: function pin-check check-macro-inputs check-floorplan early
+ci: function pin-check four-state check-macro-inputs check-floorplan scan-shift early
 
 # every level from its sources to GDS and the hand-off views, then the sign-off command and
 # the project's own checks on the routed database; every check runs, and any failure fails

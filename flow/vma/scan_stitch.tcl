@@ -39,14 +39,21 @@ foreach {clock count} $scan_chains {
         set members {}
         foreach entry [lrange $flops $first $last] { lappend members [lindex $entry 3] }
 
-        # a chain that ended on a synchronizer's first stage would capture a metastable value
-        # in the last shift cycle, so such a flop swaps places with its predecessor
-        if {[string match $synchronizer_first_stage [register_name [lindex $members end]]]} {
-            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        # Every chain ends on a flop with a reset, so that its scan output is known after a
+        # functional reset, and never on a synchronizer's first stage, which would capture a
+        # metastable value in the last shift cycle. The nearest such flop moves to the end.
+        set last [llength $members]
+        for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+            set candidate [lindex $members $index]
+            set master [$candidate getMaster]
+            if {([$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL")
+                && ![string match $synchronizer_first_stage [register_name $candidate]]} {
+                set last $index
+                break
+            }
         }
-        if {[string match $synchronizer_first_stage [register_name [lindex $members end]]]} {
-            error "chain $chain ends on synchronizer stage [[lindex $members end] getName]"
-        }
+        if {$last == [llength $members]} { error "chain $chain has no flop with a reset to end on" }
+        set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
         # scan input port to the first flop
         set port [$block findBTerm "north_scan_in\[$chain\]"]
