@@ -21,9 +21,13 @@ report_timing_summary $reports_dir/groute_timing_fast.txt $fast_corner
 unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
 
 # antennas
-# the macro inputs carry the gate area of the run-time LEF, so long nets into them get diodes too
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-check_placement -verbose
+# the macro inputs carry the gate area of the run-time LEF, so long nets into them get diodes too;
+# under heavy overflow the incremental global route behind the repair ran for over half an hour
+# without an end (runs route-a and route-b), so a run can set the iterations to 0 and skip it
+if {$antenna_iterations > 0} {
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    check_placement -verbose
+}
 save_stage 6_groute
 
 # detailed route

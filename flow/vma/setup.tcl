@@ -108,10 +108,10 @@ set hold_buffer_percent 10
 set legalize_displacement {1500 300}
 
 # routing
-set route_iterations 50
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 50}]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 30}]
 set antenna_diode sky130_fd_sc_hd__diode_2
-set antenna_iterations 5
+set antenna_iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
 set antenna_margin 30
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
