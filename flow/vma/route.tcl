@@ -31,8 +31,7 @@ if {$antenna_iterations > 0} {
 save_stage 6_groute
 
 # detailed route
-detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 check_antennas -report_file $reports_dir/route_antennas.rpt
 
 # fill
