@@ -108,7 +108,9 @@ set hold_buffer_percent 10
 set legalize_displacement {1500 300}
 
 # routing
-set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 50}]
+# more rip-up rounds only lengthen the detours here: on the enlarged outline 50 rounds left
+# 11.1 m of wire and an overflow of 281,000, and 10 rounds 8.8 m and 106,000
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 10}]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 30}]
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
