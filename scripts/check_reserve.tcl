@@ -9,9 +9,14 @@ set compare_ns 1.4
 set failures 0
 
 read_db $database
+# after the clock tree, the port budgets count from its mean arrival
+if {[info exists ::env(CHECK_SPEF)] || [regexp {^[56]_} [file tail $database]]} {
+    set ::clock_tree_built 1
+}
 read_views
 set_dont_use $dont_use
 read_constraints
+if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 set_layer_estimates
 
 # parasitics from the routed wires where there are any, else from placement

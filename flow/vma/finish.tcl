@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/vma/setup.tcl
 
+# the port budgets count from the built tree's mean clock arrival
+set ::clock_tree_built 1
 open_stage 6_final
 set_propagated_clock [all_clocks]
 set views_dir $build_dir/handoff

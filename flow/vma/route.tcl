@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/vma/setup.tcl
 
+# the port budgets count from the built tree's mean clock arrival
+set ::clock_tree_built 1
 open_stage 5_cts 1
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
