@@ -27,7 +27,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 export RTL_FILES := $(RTL)
 
-.PHONY: all synth floorplan pdn place cts route final gds views check-floorplan check-macro-inputs check-reserve pin-check four-state scan-shift model bench function early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route final gds views check-floorplan check-macro-inputs check-reserve pin-check four-state scan-shift model bench function early ci signoff clean FORCE
 
 all: views
 
@@ -36,6 +36,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/6_final.odb
 final: $(BUILD)/handoff/vma.v
 gds: $(BUILD)/6_final.gds
@@ -54,7 +55,8 @@ $(eval $(call stamp,floorplan,$(LIB) flow/vma/floorplan.tcl $(SDC),floorplan|sca
 $(eval $(call stamp,pdn,$(LIB) flow/vma/pdn.tcl,power grid))
 $(eval $(call stamp,place,$(LIB) flow/vma/place.tcl flow/vma/scan_stitch.tcl $(SDC),placement and routing|scan chains))
 $(eval $(call stamp,cts,$(LIB) flow/vma/cts.tcl $(SDC),clock tree))
-$(eval $(call stamp,route,$(LIB) flow/vma/route.tcl,placement and routing|routing))
+$(eval $(call stamp,groute,$(LIB) flow/vma/groute.tcl,placement and routing|routing))
+$(eval $(call stamp,droute,$(LIB) flow/vma/droute.tcl,placement and routing|routing))
 $(eval $(call stamp,finish,$(LIB) flow/vma/finish.tcl flow/vma/timing_model.tcl flow/vma/stream.py $(SDC),hand-off))
 
 # run-time macro views
@@ -88,9 +90,13 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/cts.md5
 	start=$$SECONDS; $(OPENROAD) flow/vma/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log; \
 	  echo "cts $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
-$(BUILD)/6_final.odb: $(BUILD)/5_cts.odb $(BUILD)/stamps/route.md5
-	start=$$SECONDS; $(OPENROAD) flow/vma/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log; \
-	  echo "route $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
+$(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(BUILD)/stamps/groute.md5
+	start=$$SECONDS; $(OPENROAD) flow/vma/groute.tcl 2>&1 | tee $(BUILD)/logs/6_groute.log; \
+	  echo "groute $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
+
+$(BUILD)/6_final.odb: $(BUILD)/6_groute.odb $(BUILD)/stamps/droute.md5
+	start=$$SECONDS; $(OPENROAD) flow/vma/droute.tcl 2>&1 | tee $(BUILD)/logs/6_droute.log; \
+	  echo "droute $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
 # hand-off: netlist, DEF, abstract, parasitics and constraints, then GDS and one Liberty view per corner
 $(BUILD)/handoff/vma.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb $(BUILD)/stamps/finish.md5

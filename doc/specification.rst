@@ -485,23 +485,34 @@ Outline
 
 The width is two macro columns, the spine and the two side margins. The
 height is four macro rows, the street, two channels and the top and bottom
-margins. The outline must be 1.3 times taller than wide.
+margins. The outline must be 1.3 times taller than wide, and it is sized
+so that the routed standard cells fill 45% of the free core.
+
+The first full pass (runs/route_first.rst, run ``route-b``) holds 606,464 um2
+of standard cells after the clock tree and hold repair, and routing adds
+none. At 45% that needs 606,464 / 0.45 = 1,347,698 um2 of free core, and
+with the macros' 2,276,308 um2 a core of about 3.62 mm2. The spine is the
+dimension that is free, because the margins serve the macros' outer pins
+and the channels their ``dout1`` edges, so the outline grows by widening
+the spine and, through the aspect ratio, the street.
 
 ==================  ==================================  ==========
 direction           sum                                 um
 ==================  ==================================  ==========
-width               30 + 683.1 + 200 + 683.1 + 45       1,641.2
-height              1.3 x 1,641.2                       2,133.56
-rows and gaps       4 x 416.54 + 300 + 2 x 50           2,066.16
-top, bottom margin  (2,133.56 - 2,066.16) / 2           33.7
+width               30 + 683.1 + 238.6 + 683.1 + 45     1,679.8
+height              1.3 x 1,679.8                       2,183.74
+rows and gaps       4 x 416.54 + 350 + 2 x 50           2,116.16
+top, bottom margin  (2,183.74 - 2,116.16) / 2           33.79
 ==================  ==================================  ==========
 
-The die is 1,641.2 x 2,133.56 um (3.502 mm2). The core is the die less 5 um
-on every side, which keeps cells clear of the pin shapes, rounded down to
-whole sites and rows. That gives 3,546 sites of 0.46 um by 780 rows of
-2.72 um, or 1,631.16 x 2,121.6 um (3.461 mm2). This is about the smallest
-outline that the macro arrangement allows. It is recomputed from the first full pass and
-fixed at RTL freeze.
+The die is 1,679.8 x 2,183.74 um (3,668,246 um2). The core is the die less
+5 um on every side, which keeps cells clear of the pin shapes, rounded down
+to whole sites and rows: 3,629 sites of 0.46 um by 799 rows of 2.72 um, or
+1,669.34 x 2,173.28 um (3,627,943 um2). Its free part is 1,351,635 um2, and
+the first pass's cells fill 44.9% of it. A spine of 237.8 um would give
+45.05%, because the core height moves in whole rows. This outline is fixed
+at RTL freeze. The first pass also shows that the design does not route on
+it as it stands (see Utilization).
 
 Street, spine, channels and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,20 +520,20 @@ Street, spine, channels and margins
 Pins on the west and east edges use met3, whose pitch in the kit's
 technology LEF is 0.68 um (horizontal). The 393 west pins at one pin per
 track span 393 x 0.68 = 267.24 um, and the 304 east pins span 206.72 um.
-The street is 300 um tall, which keeps the west pins 16.4 um clear of the
+The street is 350 um tall, which keeps the west pins 41.4 um clear of the
 inner macros on either side and leaves room for those macros' store-edge
 pin access. The west pins cannot lie beside a macro, because the macros
 block the routes behind them.
 
-The spine is 200 um wide. Its centre, 200 x 300 um, is the region that the
-arbiter, address selection and commit need (see Regions), and it puts them
-within 300 um of the inner macros' store pins. Its vertical
+The spine is 238.6 um wide. Its centre, 238.6 x 350 um, is the region that
+the arbiter, address selection and commit need (see Regions), and it puts
+them within 350 um of the inner macros' store pins. Its vertical
 tracks carry the store bundles of the outer-row banks, 36 data and strobe
 bits, 9 address bits, ``csb0`` and ``web0`` for each of two banks in each
 direction (94 nets), and the left column's 64 return bits from each channel,
-158 nets in each direction. The 200 um hold 434 met2 tracks (0.46 um pitch)
-and 217 met4 tracks (0.92 um pitch), of which those nets take about a
-quarter.
+158 nets in each direction. The 238.6 um hold 518 met2 tracks (0.46 um
+pitch) and 259 met4 tracks (0.92 um pitch), of which those nets take about a
+fifth.
 
 Each channel is 50 um tall. In each column, two macros face their ``dout1``
 edges into it. Its half carries 64 return bits towards the spine or the
@@ -543,8 +554,11 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 Macro origins are the lower-left corners of their placed outlines in die
-coordinates. They are snapped to the nearest site and row, which moves a
-macro by at most 0.23 um across and 1.36 um up or down.
+coordinates, as ``flow/vma/floorplan.tcl`` places them on the outline above.
+Across, they are snapped to the site grid. Up and down, each macro's top
+edge is put 0.8 um above the nearest multiple of the 6.9 um global-routing
+cell, where the macro's edge pins route, which moves a macro by at most
+3.45 um from its nominal place.
 
 .. list-table::
    :header-rows: 1
@@ -552,26 +566,26 @@ macro by at most 0.23 um across and 1.36 um up or down.
 
    * - row
      - y (um)
-     - left, x = 30 um
-     - right, x = 913.1 um
+     - left, x = 29.9 um
+     - right, x = 951.74 um
      - faces the street or a channel with
    * - 4
-     - 1,683.32
+     - 1,730.16
      - R180
      - MX
      - ``dout1`` down into the upper channel, store edge up to the top margin
    * - 3
-     - 1,216.78
+     - 1,267.86
      - MY
      - R0
      - store edge down into the street, ``dout1`` up into the upper channel
    * - 2
-     - 500.24
+     - 501.96
      - R180
      - MX
      - store edge up into the street, ``dout1`` down into the lower channel
    * - 1
-     - 33.7
+     - 32.76
      - MY
      - R0
      - ``dout1`` up into the lower channel, store edge down to the bottom margin
@@ -621,12 +635,12 @@ areas are estimates until the first synthesis.
      - 0.33
      - 60%
    * - slot arbiter, address selection, commit, active table
-     - centre of the cross, 200 x 300 um
+     - centre of the cross, 238.6 x 350 um
      - 0.06
      - 0.03
      - 50%
    * - return crossbar, east register, grant notice
-     - east end of the street, 160 x 300 um
+     - east end of the street, 160 x 350 um
      - 0.048
      - 0.025
      - 52%
@@ -655,16 +669,20 @@ Utilization
 
 Utilization is ``cell_area_um2 / (core_area_um2 - macro_area_um2)`` from the
 sign-off figures, that is standard cells without taps, fill or decap over
-the core less the macro footprints. The target is 45%. The free core is
-3.461 - 2.276 = 1.184 mm2, and 45% of it is 0.533 mm2 of cells. The
-first placement already holds 0.583 mm2 of cells (49.3%, runs/place_first.rst)
-before the clock tree and hold repair, so the figure lies above the target,
-and its global route overflows. The outline is therefore enlarged from the
-first routed run's cell area, keeping the 1.3 aspect ratio, and fixed at RTL
-freeze.
-``scripts/check_floorplan.tcl`` computes the figure and checks the outline,
-aspect ratio, keep-outs, pin sides, macro orientations and routing layers on
-the placed database.
+the core less the macro footprints. The target is 45%, and the outline
+above meets it with the first full pass's cells (44.9%).
+
+The design does not yet route at that density. On the planned outline of
+1,641.2 x 2,133.56 um (51.2% after the clock tree) the global route ends with
+an overflow of 301,298, and even an enlarged cross of 1,841.2 x 2,393.56 um
+(29.1%) keeps 106,268 (runs/route_first.rst). The macros block every signal
+layer over two thirds of the die, and the queue and crossbar need about
+8.5 m of wire in the cross between them. Closing the 45% outline needs less
+wire there, which is the next step of work, and stays open in
+``signoff/pending``. ``scripts/check_floorplan.tcl`` computes the figure and
+checks the outline, aspect ratio, keep-outs, pin sides, macro orientations,
+scan chains and routing layers on the placed database, and ``make signoff``
+holds the routed database to 44% to 46%.
 
 Clocking
 ~~~~~~~~

@@ -39,8 +39,8 @@ set plan_orientation {
 # nominal sizes, with room for the macros' snapping to the site grid across and to the
 # global-routing grid up and down (half of 6.9 um at each macro edge)
 set plan_channel {43.0 57.0}
-set plan_street {293.0 307.0}
-set plan_spine {199.5 200.5}
+set plan_street {343.0 357.0}
+set plan_spine {238.1 239.1}
 set plan_margin {west {29.5 30.5} east {44.5 45.5} south {30.0 37.5} north {30.0 37.5}}
 set plan_utilization 0.45
 set plan_signal_layers {met1 met4}

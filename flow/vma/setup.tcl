@@ -42,8 +42,8 @@ set core_inset 5.0
 set macro_halo 5.0
 set west_margin 30.0
 set east_margin 45.0
-set spine_width 200.0
-set street_height 300.0
+set spine_width 238.6
+set street_height 350.0
 set channel_height 50.0
 set aspect_ratio 1.3
 set channel_max_density 30

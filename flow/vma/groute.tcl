@@ -31,14 +31,3 @@ if {$antenna_iterations > 0} {
     check_placement -verbose
 }
 save_stage 6_groute
-
-# detailed route
-detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
-check_antennas -report_file $reports_dir/route_antennas.rpt
-
-# fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-save_stage 6_final
