@@ -3,10 +3,15 @@ import sys
 
 import klayout.db as db
 
+# KLayout looks for relative LEF paths beside the DEF, so every path is made absolute
 design, def_file, gds_file = sys.argv[1:4]
-lef_files = sys.argv[4].split()
-gds_libraries = sys.argv[5].split()
-map_file = sys.argv[6]
+lef_files = [os.path.abspath(path) for path in sys.argv[4].split()]
+gds_libraries = [os.path.abspath(path) for path in sys.argv[5].split()]
+map_file = os.path.abspath(sys.argv[6])
+missing = [path for path in lef_files + gds_libraries + [map_file, def_file] if not os.path.isfile(path)]
+if missing:
+    print(f"stream: missing {missing}")
+    sys.exit(1)
 
 # read the routed DEF with every LEF named explicitly, so nothing is looked up beside the DEF
 options = db.LoadLayoutOptions()
