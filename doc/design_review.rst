@@ -120,7 +120,8 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        ``LAT_LIMIT`` resets to 0xFF.
      - ``test=tick``, ``test=slots`` (monitor figures and overrun); the scan
        shift simulation through every chain and the four-state simulation
-       after reset (planned with scan insertion)
+       after reset (``make scan-shift``, ``make four-state``,
+       ``runs/route_first.rst``)
    * - 11
      - The queues' 6,144 scan flops (26.28 um2 each), the ingress register
        and the lane selects come to 0.20 mm2 against the 0.21 mm2 of the
@@ -135,11 +136,12 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
      - The 32 lane heads of 48 bits, about 1,600 nets, had to reach a
        crossbar at the centre through about 1,200 street tracks.
      - serious
-     - The data crossbar is distributed inside the queue region. Only 36
-       bits per bank leave it, and cycle 2 carries only control fields and
-       9-bit row addresses.
-     - global-route overflow in ``runs/place_first.rst``, pin-access report
-       of the first routed run (planned)
+     - The data crossbar is distributed inside the queue region. Each lane
+       merges its heads into one 36-bit sum per bank, and cycle 2 carries
+       only control fields and 9-bit row addresses. Not closed: the routed
+       pass still overflows at the planned outline.
+     - ``runs/congestion_trials.rst``, ``runs/route_first.rst`` (global
+       route overflow of runs ``route-a`` and ``route-b``)
    * - 13
      - Budget ranking, two sequential best-effort passes and a 32:1 data
        selection in cycle 2 summed to about 13.9 ns at the slow corner before

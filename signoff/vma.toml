@@ -35,3 +35,30 @@ reason = "the scan chains are stitched after placement; the RTL declares their p
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.request", "ring.acknowledge", "ring.core_ready"]
+reason = "the ring crossing's request and acknowledge levels and the core's out-of-reset state, each through a two-flop vma_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.bundle_write", "ring.bundle_address", "ring.bundle_data"]
+reason = "the ring side holds the request bundle stable while its request is high, and the core side loads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.response_data", "ring.response_core_reset"]
+reason = "the core side holds the response bundle stable while its acknowledge is high, and the ring side loads it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset passes vma_reset_sync on clk for both its assertion and its release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset clears the ring synchronizer at once and is released through it on ring_clk"
