@@ -39,6 +39,8 @@ detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 estimate_parasitics -placement
 
+# supplies of the cells that repair and the tree added
+global_connect
 save_stage 5_cts
 
 set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]

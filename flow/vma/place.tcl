@@ -47,6 +47,8 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# supplies of the cells that repair and the tree added
+global_connect
 save_stage 4_place
 write_verilog $build_dir/4_place.v
 
