@@ -7,13 +7,16 @@ tree, 5% derates and 0.375 ns setup uncertainty, from placement parasitics.
 Area is standard-cell area without taps, and utilization is by the plan's
 formula ``cell_area / (core_area - macro_area)``.
 
-==========  ========  ============  ========  =======  =======  ===========  =====  =================
-run         commit    stage         WNS (ns)  TNS      hold     overflow     DRC    area (um2), util
-==========  ========  ============  ========  =======  =======  ===========  =====  =================
-synth-q     fbe3452   synthesis     n/a       n/a      n/a      n/a          n/a    453,217 at 3 rows
-place-a     (1)       placement     +0.335    0.000    +0.283   see (2)      n/a    n/a
-place-b     4aaee12   placement     +0.344    0.000    +0.286   474,575 (2)  n/a    583,209, 49.3%
-==========  ========  ============  ========  =======  =======  ===========  =====  =================
+==========  ========  ==============  =========  ========  =======  ===========  =========  =================
+run         commit    stage           WNS (ns)   TNS (ns)  hold     overflow     DRC        area (um2), util
+==========  ========  ==============  =========  ========  =======  ===========  =========  =================
+synth-q     fbe3452   synthesis       n/a        n/a       n/a      n/a          n/a        453,217 at 3 rows
+place-a     (1)       placement       +0.335     0.000     +0.283   see (2)      n/a        n/a
+place-b     4aaee12   placement       +0.344     0.000     +0.286   474,575 (2)  n/a        583,209, 49.3%
+trials      (3)       global route    n/a        n/a       n/a      (3)          n/a        n/a
+route-a     (4)       global route    -1.383     -151.7    +0.041   106,268      not run    606,145, 29.1%
+route-b     (4)       global route    n/a        n/a       n/a      301,298      not run    606,464, 51.2%
+==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
 drivers. Repair merged each load-commit net into its neighbour, so the
@@ -22,9 +25,25 @@ reserve could not be measured (``place_first/reserve_lost_nets.txt``).
 (2) Total overflow of the global route estimate after placement, 152% of
 the derated tracks, in ``place_first.rst``.
 
+(3) Short placement and global route trials of the netlist, in
+``congestion_trials.rst``; they chose the per-lane store data and the margin
+keep-outs.
+
+(4) RTL of ``85a7470`` with the flow as committed up to ``14be096``, except
+that the scan chains were stitched before ``3fb403f`` and so may end on a
+flop without reset. ``route-a`` is the enlarged outline of 1,841.2 x 2,393.56
+um, ``route-b`` the planned one. Timing of ``route-a`` is at ss_100C_1v60 with
+global-route parasitics and propagated clocks, hold at ff_n40C_1v95; the
+figures of ``route-b`` are sign-off's, from extracted parasitics. The area is
+cell area after the clock tree. Both in ``route_first.rst``.
+
 Records
 -------
 
 * ``synthesis_size.rst``: first synthesis at three queue depths, and the
   choice of three rows.
 * ``place_first.rst``: the first placement on the planned floorplan.
+* ``congestion_trials.rst``: the cause of the overflow, and the trials that
+  cut it.
+* ``route_first.rst``: the first full pass through routing, GDS and
+  sign-off.

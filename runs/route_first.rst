@@ -1,0 +1,108 @@
+First full pass: scan, clock tree and routing
+=============================================
+
+The first full pass took the RTL of commit ``85a7470`` (reset assertion
+through the synchronizer, store data merged per lane) through synthesis,
+scan replacement, floorplan, grid, timing-driven placement with the scan
+stitch, the clock trees, global and detailed routing, fill and the
+hand-off views. It ran twice, with the flow of ``87a5150`` and the fixes
+listed below:
+
+* run ``route-b`` on the planned outline, 1,641.2 x 2,133.56 um, six threads;
+* run ``route-a`` on an enlarged cross of 1,841.2 x 2,393.56 um (street
+  500 um, spine 400 um, channels 80 um), eight threads, because the
+  congestion trials (``congestion_trials.rst``) showed that only an
+  outline of about that size comes near to routing.
+
+Excerpts of the reports are in ``route_first/``. The macro timing rests on
+the macro's typical-only Liberty view with a 10% derate, so every slack here
+is an estimate.
+
+Failed starts
+-------------
+
+Each of these stopped a run and was fixed before the next one.
+
+=====================================  =========================================  ==========================================
+tool's line                            cause                                      fix
+=====================================  =========================================  ==========================================
+``EST-0104 inconsistent parasitics     the scan stitch changed connections after  stitch before the first estimate
+state`` (placement, both runs)         ``estimate_parasitics``
+``DPL-0004 Placed in rows check        taps and row ends lay under the new        every blockage is removed before the
+failed (4716)`` (``route-a``),         margin keep-outs, and the legalizer found  legalizer, as the channel ones were
+``DPL-0036`` (``route-b``)             no room for four cells beside them
+``CTS-0118 No physical master cell     the tree builder's dummy loads             ``-dont_use_dummy_load``
+found for dummy cell``
+(trial on the stitched test database)
+``GRT-0009 rerouting 14840 nets``,     the incremental global route behind        ``ANTENNA_ITERATIONS=0`` for this pass;
+no progress for 30 minutes             ``repair_antennas`` under heavy overflow   antenna rules are left to sign-off
+``DRT-0509 -bottom_routing_layer is    the detailed router now reads the layers   option removed
+deprecated``                           from ``set_routing_layers``
+=====================================  =========================================  ==========================================
+
+Placement and clock tree
+------------------------
+
+=====================================  ===============  ===============
+figure                                 ``route-a``      ``route-b``
+=====================================  ===============  ===============
+synthesis cells                        63,831           63,831
+setup WNS placed, ss, ideal clocks     +0.717 ns        +1.083 ns
+setup WNS after the tree, ss           +0.414 ns        +0.820 ns
+hold WNS after the tree, ff            +0.100 ns        +0.100 ns
+hold buffers                           1,037            1,577
+cell area after the tree               606,145 um2      606,464 um2
+utilization after the tree             29.1%            51.2%
+clk latency, ss (min to max)           1.06 to 4.26 ns  1.03 to 4.26 ns
+=====================================  ===============  ===============
+
+Every scan flop is on a chain (eight chains of 1,001 or 1,002 flops on
+``clk``, one of 101 on ``ring_clk``), and the scan shift simulation passed
+all nine chains on the placed netlist of ``route-a``.
+
+The clock tree is far from its targets (2.5 ns of insertion and 0.25 ns of
+skew). On ``route-b`` the flops' clock arrivals run from 3.0 to 4.1 ns, with
+80% of them between 3.4 and 4.0 ns, and the macro clock pins from 3.6 to
+4.3 ns. Each of the twelve row-slot clock gates drives 425 flops spread over
+every lane of the street, about 950 um of wire per sink on average, so the
+gated branches are deep, and the tree builder balances them against the
+ungated ones only coarsely (34 delay buffers). A gate per row slot and lane
+group would keep each gated branch local. This is an RTL change and waits
+for a report-backed decision after this pass.
+
+Global route
+------------
+
+Fifty rip-up rounds made the route longer and the overflow larger than ten
+rounds did, on both outlines:
+
+=====================  ==========  ===========  ============================
+run, rounds            wire (m)    overflow     met1 / met2 / met3 / met4
+=====================  ==========  ===========  ============================
+``route-a``, 50        11.13       281,291      99% / 111% / 73% / 56%
+``route-a``, 10        8.81        106,268      73% / 88% / 66% / 65%
+``route-b``, 50        10.56       519,320      175% / 202% / 109% / 98%
+``route-b``, 10        8.42        301,298      128% / 155% / 100% / 109%
+=====================  ==========  ===========  ============================
+
+The flow now uses ten rounds. Even the enlarged outline keeps about 106,000
+of overflow, in hot spots on met1 and met2 at the centre of the cross, in the
+spine and the street, while met3 and met4 have room. The planned outline
+overflows by 301,298 and cannot be routed clean as the design stands.
+
+The route stage read the SDC without ``clock_tree_built``, so its
+global-route timing reports counted the port budgets from an ideal clock
+while the tree was propagated, and showed hold misses of 3.5 ns at the input
+ports that came from the reference alone. Read again with the built tree on
+the ``route-a`` database, with global-route parasitics:
+
+=======================  ===========  ==========
+corner                   setup WNS    hold WNS
+=======================  ===========  ==========
+ss_100C_1v60             -1.383 ns    +0.097 ns
+ff_n40C_1v95             +4.067 ns    +0.041 ns
+=======================  ===========  ==========
+
+The setup misses (TNS -151.7 ns) lie in the queues' control registers, whose
+paths grew with the detours of the global route. The flow has no repair
+after global routing yet.
