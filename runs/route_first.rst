@@ -4,9 +4,9 @@ First full pass: scan, clock tree and routing
 The first full pass took the RTL of commit ``85a7470`` (reset assertion
 through the synchronizer, store data merged per lane) through synthesis,
 scan replacement, floorplan, grid, timing-driven placement with the scan
-stitch, the clock trees, global and detailed routing, fill and the
-hand-off views. It ran twice, with the flow of ``87a5150`` and the fixes
-listed below:
+stitch, the clock trees, and global and detailed routing. It did not reach
+fill, GDS, the hand-off views or a sign-off run (see Detailed route). It
+ran twice, with the flow of ``87a5150`` and the fixes listed below:
 
 * run ``route-b`` on the planned outline, 1,641.2 x 2,133.56 um, six threads;
 * run ``route-a`` on an enlarged cross of 1,841.2 x 2,393.56 um (street
@@ -106,3 +106,41 @@ ff_n40C_1v95             +4.067 ns    +0.041 ns
 The setup misses (TNS -151.7 ns) lie in the queues' control registers, whose
 paths grew with the detours of the global route. The flow has no repair
 after global routing yet.
+
+Detailed route
+--------------
+
+The detailed route of ``route-a`` was stopped early in its first iteration,
+at 30% with 126,072 violations, to give the machine to ``route-b``, which is
+on the planned outline. ``route-b`` restarted from its saved global route
+(``6_groute.odb``) on fourteen threads with the iterations limited, and its
+first iteration took 84 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4705026.
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0      0  42834      0  49392      0 102696      0  60138
+   Short                0     13 928654  59517 1281660 12345 1133034 106948 726527
+   Total wire length = 6730460 um.
+
+Almost all of the 4.7 million violations are shorts, spread over every
+signal layer, which is what a global route with 301,298 of overflow leaves
+behind. The second iteration reached 20% in 17 minutes without fewer
+violations and was stopped, so the pass has no final database: no fill, GDS,
+hand-off views or sign-off run on it, and no DRC, LVS, IR drop, power or
+extracted timing figure. The first iteration's figures are in
+``route_first/detailed_route_b.txt``.
+
+Result and next step
+--------------------
+
+The flow runs end to end up to detailed routing, and every stage has been
+seen on the full design: scan stitch and shift, clock trees on both clocks,
+hold repair at the fast corner, global and detailed routing. The design
+does not route on the planned outline, nor on an outline 26% larger. The
+next step is a cut in the queue's and crossbar's wire, judged at global
+route before any detailed route: the row-slot write bus to twelve slots, the
+select and pointer broadcasts, and the return data, whose registers the
+placer drew away from ``dout1`` (0.28 m of buffered nets). With it, the clock
+gates per lane group and a repair after global routing.

@@ -12,7 +12,8 @@ register ring in their own 25 MHz clock domain.
 ![placed layout](runs/place_layout.png)
 
 The block has been taken through scan, clock tree and global routing on two
-outlines, and the RTL is frozen. It is **not signed off**: the design does
+outlines, and into detailed routing on the planned one, and the RTL is
+frozen. It is **not signed off**: the design does
 not yet route clean at the 45% utilization target, and every miss stands in
 `signoff/pending`. The picture shows the placement of run route-b on the
 planned outline.
@@ -39,6 +40,8 @@ clean clone of commit `3fb403f`.
 | outline | rectangle 1.3 times taller than wide | set to 1,679.8 x 2,183.74 um (1.300) for 45%; runs so far on the planned and the enlarged cross | route-b |
 | utilization, cells over core less macros | 45% | 44.9% of the set outline from the pass's 606,464 um2 of cells; 51.2% on the planned outline, 29.1% on the enlarged one | route-b, route-a |
 | global route | no overflow | 301,298 on the planned outline, 106,268 on the enlarged one (missed) | route-b, route-a |
+| detailed route | no violation | 4,705,026 router violations after the first iteration, nearly all shorts; stopped, no final database | route-b |
+| DRC, LVS, antennas, extracted timing | clean, at every corner and mode | not run: no final database or GDS yet | none |
 | layers | met1 to met4 signals, met5 grid | met1 to met4, grid on met5 | route-a, route-b |
 | static IR drop | 3% per rail | not yet measured | none |
 | size | about 39,000 cells | 63,831 synthesized cells at three rows | route-b |
@@ -111,6 +114,9 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   `runs/congestion_trials.rst` and `runs/route_first.rst`. Closing it needs
   less wire in the queue and crossbar, an RTL change that the reports
   justify.
+- No routed database, GDS or full sign-off run exists yet, and `make signoff`
+  has not been run: the detailed route of the planned outline left
+  4,705,026 violations after its first iteration and was stopped.
 - The outline for 45% utilization is set (1,679.8 x 2,183.74 um, 3,668,246
   um2); no routed database exists on it yet.
 - The clock tree misses its targets: the row-slot clock gates drive flops
