@@ -299,6 +299,17 @@ The base revision relies on the hypervisor never letting partitions share
 words. A load and a store from different harts to one word in one cycle are
 both granted, and the load returns unspecified data.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``85a7470``. It holds every change that the
+first full pass and the second review called for: the core reset asserted
+through its synchronizer, the store data merged per lane, and bank address
+registers that load in every cycle. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, and its commit names it.
+The closure of the 45% outline is expected to need such a change in the
+queue and the crossbar (see Utilization).
+
 ECO revision
 ------------
 
