@@ -58,7 +58,17 @@ clk latency, ss (min to max)           1.06 to 4.26 ns  1.03 to 4.26 ns
 
 Every scan flop is on a chain (eight chains of 1,001 or 1,002 flops on
 ``clk``, one of 101 on ``ring_clk``), and the scan shift simulation passed
-all nine chains on the placed netlist of ``route-a``.
+all nine chains on the placed netlist of ``route-a``. The four-state
+simulation of the same netlist failed:
+
+.. code-block:: text
+
+   FAIL 150.00 ns core reset cycle 4: north_scan_out = 'hXx, unknown at bits 0 1 2 3 4 6
+
+Six chains ended on flops without reset, so their scan outputs stayed
+unknown after a functional reset. The stitch now moves the nearest flop with
+a reset to the end of each chain (commit ``3fb403f``), and on a clean clone
+of ``fd2dadd`` (the set outline) the placed netlist passes both simulations.
 
 The clock tree is far from its targets (2.5 ns of insertion and 0.25 ns of
 skew). On ``route-b`` the flops' clock arrivals run from 3.0 to 4.1 ns, with
