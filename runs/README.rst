@@ -14,7 +14,7 @@ synth-q     fbe3452   synthesis       n/a        n/a       n/a      n/a         
 place-a     (1)       placement       +0.335     0.000     +0.283   see (2)      n/a        n/a
 place-b     4aaee12   placement       +0.344     0.000     +0.286   474,575 (2)  n/a        583,209, 49.3%
 trials      (3)       global route    n/a        n/a       n/a      (3)          n/a        n/a
-route-a     (4)       global route    -1.383     -151.7    +0.041   106,268      not run    606,145, 29.1%
+route-a     (4)       sign-off (6)    -12.516    -7,772    -0.054   106,268      42,187     606,145, 29.1%
 route-b     (4)       detailed (5)    n/a        n/a       n/a      301,298      4,705,026  606,464, 51.2%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
@@ -32,13 +32,18 @@ keep-outs.
 (4) RTL of ``85a7470`` with the flow as committed up to ``14be096``, except
 that the scan chains were stitched before ``3fb403f`` and so may end on a
 flop without reset. ``route-a`` is the enlarged outline of 1,841.2 x 2,393.56
-um, ``route-b`` the planned one. Timing of ``route-a`` is at ss_100C_1v60 with
-global-route parasitics and propagated clocks, hold at ff_n40C_1v95;
-``route-b`` has no timing beyond the clock tree's. The area is
+um, ``route-b`` the planned one. ``route-b`` has no timing beyond the clock
+tree's. The area is
 cell area after the clock tree. Both in ``route_first.rst``.
 
 (5) The first iteration of the detailed route, whose count is the router's
 own; the run was stopped in its second iteration and has no final database.
+
+(6) One iteration of detailed routing, then fill, the hand-off views and the
+sign-off command: timing from its extracted parasitics at ss_100C_1v60 in
+the functional mode, hold the worst over all corners and modes, DRC the
+sign-off routing check's markers (the router counted 581,768). Global-route
+timing of the same run was -1.383 ns setup and +0.041 ns hold at ff.
 
 Records
 -------

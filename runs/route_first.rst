@@ -120,9 +120,9 @@ after global routing yet.
 Detailed route
 --------------
 
-The detailed route of ``route-a`` was stopped early in its first iteration,
-at 30% with 126,072 violations, to give the machine to ``route-b``, which is
-on the planned outline. ``route-b`` restarted from its saved global route
+The detailed route of ``route-a`` was first stopped early in its first
+iteration, at 30% with 126,072 violations, to give the machine to
+``route-b``, which is on the planned outline. ``route-b`` restarted from its saved global route
 (``6_groute.odb``) on fourteen threads with the iterations limited, and its
 first iteration took 84 minutes:
 
@@ -141,6 +141,76 @@ violations and was stopped, so the pass has no final database: no fill, GDS,
 hand-off views or sign-off run on it, and no DRC, LVS, IR drop, power or
 extracted timing figure. The first iteration's figures are in
 ``route_first/detailed_route_b.txt``.
+
+``route-a`` then ran its first iteration alone from its saved global route,
+on ten threads in 31 minutes, and kept the result with fill as its final
+database (``route_first/detailed_route_a.txt``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 581768.
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0      0  15664      0   8138      0  20076      0   7388
+   Short                0     10 144352   2252 128490  12946 142917   9024  63171
+   Total wire length = 7106925 um.
+
+An eighth of ``route-b``'s count on a 26% larger outline, still mostly
+shorts. This database is the only one of the pass that reached the sign-off
+command (see Sign-off).
+
+Sign-off
+--------
+
+The final database of ``route-a`` went through the hand-off stage (netlist,
+DEF, abstract LEF, SPEF, SDC of both modes, picture, GDS) and through
+``signoff run`` with every check but the bench's, which CI runs, and the
+decks, which ran on their own (their result is below if it came). Its lines
+are in ``route_first/signoff_checks.txt``.
+
+======================================  =================  ==================
+check                                   result             figure
+======================================  =================  ==================
+lock, design, size, structure           pass               63,831 cells
+crossings, equiv, rtl, gatesim          pass
+placement, macros, grid, parasitics     pass               606,145 um2 of cells
+power                                   pass               139.5 mW (67.8 mW
+                                                           of macros)
+ir                                      pass               2.27 mV, 0.13%
+corners, sdc, constrained, exceptions   pass
+slack                                   fail               see below
+clocks                                  fail               port skew 0.67 ns
+                                                           (at most 0.5), clock
+                                                           pin slew 406 ps at
+                                                           tt (at most 150)
+electrical                              fail               22,569 slew misses
+                                                           at ss, worst 12.3 ns
+                                                           at the macros'
+                                                           ``web0``
+antenna                                 fail               1,726 nets
+routing                                 fail               42,187 markers
+======================================  =================  ==================
+
+==========  ===================  ======================  =====================
+mode        ss_100C_1v60         tt_025C_1v80            ff_n40C_1v95
+==========  ===================  ======================  =====================
+func setup  -12.516 ns, TNS      -0.294 ns, TNS -2.8 ns  +3.360 ns
+            -7,772 ns (1,173
+            endpoints)
+func hold   -0.054 ns (6)        -0.030 ns (8)           -0.037 ns (3)
+shift       setup +6.872 ns,     setup +9.513 ns,        setup +10.619 ns,
+            hold -0.054 ns       hold -0.030 ns          hold -0.037 ns
+==========  ===================  ======================  =====================
+
+These figures describe a layout with shorts, so the extracted timing is that
+of nets joined by them, and the worst setup path is of no use for closure.
+Two misses are real and independent of the route. The macros' ``web0``
+inputs, held low, share one tie cell across the die, because synthesis maps
+every constant to a single ``conb_1`` (``hilomap -singleton``), which gives
+the 12.3 ns slew; each constant needs its own tie cell next to its load.
+The clock tree's insertion is 6.7 ns, and the ``clk`` port itself drives
+370 fF through 2.8 ns of slew, because the tree's root sits at the centre of
+the cross, far from the north pin; with the gated branches (see Placement
+and clock tree) this gives 1.5 ns of skew and the port skew miss.
 
 Result and next step
 --------------------

@@ -9,14 +9,14 @@ two best-effort) from per-hart load-store queues under a 32-slot
 time-division frame. Its slot table, budgets and latency monitors sit on a
 register ring in their own 25 MHz clock domain.
 
-![placed layout](runs/place_layout.png)
+![routed layout](runs/route_layout.png)
 
-The block has been taken through scan, clock tree and global routing on two
-outlines, and into detailed routing on the planned one, and the RTL is
-frozen. It is **not signed off**: the design does
+The block has been taken through the whole flow once, to a GDS and a
+sign-off run on an enlarged outline and into detailed routing on the planned
+one, and the RTL is frozen. It is **not signed off**: the design does
 not yet route clean at the 45% utilization target, and every miss stands in
-`signoff/pending`. The picture shows the placement of run route-b on the
-planned outline.
+`signoff/pending`. The picture shows run route-a, routed with its overflow
+on the enlarged outline.
 
 ## Targets and measured results
 
@@ -28,11 +28,11 @@ clean clone of commit `3fb403f`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | -1.383 ns WNS, -151.7 ns TNS with global-route parasitics; +0.414 ns after the clock tree with placement estimates | route-a |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | no negative slack | +0.041 ns with global-route parasitics | route-a |
+| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off, extracted from a route with shorts: func -12.516 ns WNS, -7,772 ns TNS (tt -0.294, ff +3.360); shift +6.872 ns. Global route: -1.383 ns | route-a |
+| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off: -0.054 ns at ss, -0.030 at tt, -0.037 at ff (17 endpoints), both modes | route-a |
 | ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-a |
 | port budgets, drivers, loads, derates | as the limits | `signoff --early`: sdc, constrained, exceptions pass on the placed database | CI |
-| clock tree | 2.5 ns insertion, 0.25 ns skew (specification) | clk 1.06 to 4.26 ns after the tree (missed) | route-a, route-b |
+| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | sign-off: 6.72 ns latency, 1.53 ns skew, port skew 0.67 ns, slew 406 ps (missed) | route-a |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
@@ -40,10 +40,13 @@ clean clone of commit `3fb403f`.
 | outline | rectangle 1.3 times taller than wide | set to 1,679.8 x 2,183.74 um (1.300) for 45%; runs so far on the planned and the enlarged cross | route-b |
 | utilization, cells over core less macros | 45% | 44.9% of the set outline from the pass's 606,464 um2 of cells; 51.2% on the planned outline, 29.1% on the enlarged one | route-b, route-a |
 | global route | no overflow | 301,298 on the planned outline, 106,268 on the enlarged one (missed) | route-b, route-a |
-| detailed route | no violation | 4,705,026 router violations after the first iteration, nearly all shorts; stopped, no final database | route-b |
-| DRC, LVS, antennas, extracted timing | clean, at every corner and mode | not run: no final database or GDS yet | none |
+| detailed route | no violation | one iteration each: 581,768 router violations, 42,187 sign-off routing markers (route-a); 4,705,026 router violations, stopped (route-b) | route-a, route-b |
+| antennas | none | 1,726 nets over the ratio (repair turned off for this pass) | route-a |
+| slew, capacitance | Liberty's and the SDC's | 22,569 slew misses at ss; worst 12.3 ns at the macros' `web0`, on one shared tie cell | route-a |
+| DRC, LVS | clean | not recorded: the decks ran on the GDS of route-a but had not finished at the end of the session | route-a |
+| power with the workload's activity | (reported) | 139.5 mW, 67.8 of it the macros' (estimate: typical-only macro view) | route-a |
 | layers | met1 to met4 signals, met5 grid | met1 to met4, grid on met5 | route-a, route-b |
-| static IR drop | 3% per rail | not yet measured | none |
+| static IR drop | 3% per rail | 2.27 mV, 0.13% | route-a |
 | size | about 39,000 cells | 63,831 synthesized cells at three rows | route-b |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 | mutants | 85% overall, 70% in control | 96.7% and 95% | CI |
@@ -114,9 +117,14 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   `runs/congestion_trials.rst` and `runs/route_first.rst`. Closing it needs
   less wire in the queue and crossbar, an RTL change that the reports
   justify.
-- No routed database, GDS or full sign-off run exists yet, and `make signoff`
-  has not been run: the detailed route of the planned outline left
-  4,705,026 violations after its first iteration and was stopped.
+- The only final database and GDS are those of run route-a on the enlarged
+  outline, routed with one iteration and full of shorts, so its sign-off
+  figures are a survey, not a verdict. The detailed route of the planned
+  outline left 4,705,026 violations after its first iteration and was
+  stopped. `make signoff` has not been run as one whole rebuild.
+- The macros' `web0` inputs and other constants share one tie cell across
+  the die (`hilomap -singleton` in synthesis), which breaks the slew limit
+  by 8x; the clock root sits far from the `clk` pin.
 - The outline for 45% utilization is set (1,679.8 x 2,183.74 um, 3,668,246
   um2); no routed database exists on it yet.
 - The clock tree misses its targets: the row-slot clock gates drive flops
