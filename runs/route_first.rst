@@ -163,9 +163,9 @@ Sign-off
 
 The final database of ``route-a`` went through the hand-off stage (netlist,
 DEF, abstract LEF, SPEF, SDC of both modes, picture, GDS) and through
-``signoff run`` with every check but the bench's, which CI runs, and the
-decks, which ran on their own (their result is below if it came). Its lines
-are in ``route_first/signoff_checks.txt``.
+``signoff run`` with every check but the bench's, which CI runs. The decks
+ran in a run of their own on the GDS (22 minutes). Their lines are in
+``route_first/signoff_checks.txt``. The verdict is SIGNOFF FAIL.
 
 ======================================  =================  ==================
 check                                   result             figure
@@ -188,6 +188,12 @@ electrical                              fail               22,569 slew misses
                                                            ``web0``
 antenna                                 fail               1,726 nets
 routing                                 fail               42,187 markers
+drc                                     fail               58,100 violations
+                                                           in 22 of 25 rules
+lvs                                     fail               897 shorts (VPWR to
+                                                           VGND among them),
+                                                           135,572 wires on
+                                                           macro edges
 ======================================  =================  ==================
 
 ==========  ===================  ======================  =====================

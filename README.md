@@ -43,7 +43,7 @@ clean clone of commit `3fb403f`.
 | detailed route | no violation | one iteration each: 581,768 router violations, 42,187 sign-off routing markers (route-a); 4,705,026 router violations, stopped (route-b) | route-a, route-b |
 | antennas | none | 1,726 nets over the ratio (repair turned off for this pass) | route-a |
 | slew, capacitance | Liberty's and the SDC's | 22,569 slew misses at ss; worst 12.3 ns at the macros' `web0`, on one shared tie cell | route-a |
-| DRC, LVS | clean | not recorded: the decks ran on the GDS of route-a but had not finished at the end of the session | route-a |
+| DRC, LVS | clean | DRC 58,100 violations (22 of 25 rules); LVS 897 shorts, supplies among them, and 135,572 wires touching macro edges | route-a |
 | power with the workload's activity | (reported) | 139.5 mW, 67.8 of it the macros' (estimate: typical-only macro view) | route-a |
 | layers | met1 to met4 signals, met5 grid | met1 to met4, grid on met5 | route-a, route-b |
 | static IR drop | 3% per rail | 2.27 mV, 0.13% | route-a |
