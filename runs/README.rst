@@ -42,7 +42,8 @@ own; the run was stopped in its second iteration and has no final database.
 (6) One iteration of detailed routing, then fill, the hand-off views and the
 sign-off command: timing from its extracted parasitics at ss_100C_1v60 in
 the functional mode, hold the worst over all corners and modes, DRC the
-sign-off routing check's markers (the router counted 581,768). Global-route
+sign-off routing check's markers (the router counted 581,768, the DRC deck
+58,100 on the GDS). Global-route
 timing of the same run was -1.383 ns setup and +0.041 ns hold at ff.
 
 Records
