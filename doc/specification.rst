@@ -899,6 +899,14 @@ is 39,000 cells. The first synthesis counted 62,947 cells at three rows,
 ``QUEUE_ROWS`` is 3. One hart then sustains three rows in four cycles, and
 the full rate needs two harts.
 
+The planned size is about 63,850 cells at three rows (63,856 after
+synthesis and 63,848 in the sign-off count, run route-c). The estimate of
+39,000 cannot be met with every unit at its specified function, because the
+four queues and the two crossbars are as wide as the interface and the
+sixteen macro ports require: each bank port selects among 32 lane heads of
+48 bits, and the queue data alone take 4,608 scan flops at three rows. No
+logic is added or removed to move the count toward either figure.
+
 Model checking
 --------------
 

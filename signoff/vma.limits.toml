@@ -74,3 +74,7 @@ min = 256
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 3668247
