@@ -173,3 +173,27 @@ signoff: views
 
 clean:
 	rm -rf $(BUILD)
+
+# ECO revision: the frozen RTL and the testbench are copied beside the base build and
+# patched there, and the RTL copy goes through the base's own synthesis rules. Fuzz is
+# refused, so a patch that no longer fits its sources stops the build.
+ECO_BUILD ?= build/vma-eco
+ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL))
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ECO_BUILD)/stamps/rtl_patch $(ECO_BUILD)/stamps/tb_patch
+
+define eco_patch
+$(ECO_BUILD)/stamps/$(1)_patch: $(wildcard $(1)/*) eco/$(1).patch
+	rm -rf $(ECO_BUILD)/$(1) $$@
+	mkdir -p $(ECO_BUILD) $$(@D)
+	cp -r $(1) $(ECO_BUILD)/$(1)
+	patch -d $(ECO_BUILD) -p1 -F0 --batch --no-backup-if-mismatch -r - < eco/$(1).patch
+	touch $$@
+endef
+$(eval $(call eco_patch,rtl))
+$(eval $(call eco_patch,tb))
+
+eco-synth: eco-rtl
+	$(MAKE) synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"

@@ -4,7 +4,8 @@ Goslarite-VMA design review
 The plan was reviewed before any design work, independently of its writing
 and from the requirements and the plan alone. Each finding below was shown
 with a concrete failing case, and the plan was then fixed. Rows 16 to 19
-come from a second review of the specification and the RTL. Bench runs
+come from a second review of the specification and the RTL, and row 20
+from the late change's testbench. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -229,3 +230,14 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
      - ``test=core_reset`` (macro inputs change only after a ``clk`` edge);
        flow check that no path from ``rst_n`` reaches a macro input pin in
        ``func``
+   * - 20
+     - The ECO revision's retry mark was cleared in every led cycle without a
+       withhold. Safety hart 0's mailbox load is withheld in slot 8. In slot
+       12, which hart 0 leads, an older load of hart 0 to the same bank takes
+       the port, the mark clears, and in slot 20 a best-effort store to the
+       mailbox word withholds the load a second time.
+     - serious
+     - The mark is kept while its hart has a load candidate for the bank, so
+       it stays set until the withheld load is granted (specification,
+       section ECO revision).
+     - ``test=retry_older_load`` (ECO revision)

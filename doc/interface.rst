@@ -191,13 +191,43 @@ one east lane wanted by several harts                       the first hart in th
 a load and a store of one hart to one bank                  program order; the younger waits until the older is granted
 two store elements of one row to one word                   the lower lane is written first, so the higher lane's data stays
 two loads of one hart to one bank in one cycle              the older is granted, the other waits
-a load and a store of different harts to one word, one
-cycle                                                       both are granted; the load data is unspecified in the base revision
+a load and a store of different harts to one word           depends on the revision, see the table below
 a row without credit                                        discarded, no credit, ``north_error`` set
 a ring access during a core reset                           answered with status ``core reset``, nothing is applied
 a ring access during a ring reset                           not captured; the ring node is in reset
 a shadow write while a commit is pending                    held back until the commit has taken effect, then applied and answered
 ==========================================================  ==================================================================
+
+A load reads its word at the end of the cycle after its grant, and a store
+writes it at the end of the cycle after its grant, so a load sees every store
+granted in an earlier cycle. The revisions differ only when a load and a store
+of different harts are granted on one word in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - load and store on one word
+     - base revision
+     - ECO revision
+   * - one hart
+     - program order, so the load sees every older store of its hart
+     - as in the base revision
+   * - different harts, the store granted in an earlier cycle
+     - the load returns the word as the store left it
+     - as in the base revision
+   * - different harts, the load granted in an earlier cycle
+     - the load returns the word as it was before the store
+     - as in the base revision
+   * - different harts, both granted in one cycle
+     - both are granted, and the load data is unspecified
+     - the store is granted and the load is withheld, then granted in a
+       later cycle, and it returns the word as the store or a later store
+       left it
+   * - different harts in one cycle, same row address in different banks,
+       or different row addresses in one bank
+     - both are granted
+     - both are granted, nothing is withheld
 
 Register ring
 -------------
@@ -414,18 +444,19 @@ granted store have the same row address in one cycle, the store is granted
 and the load is not. The load stays pending at its lane head, no grant notice
 is sent, the lane and the bank's load port stay unused in that cycle, and the
 withheld load counts as no grant for the owner's counter and for the
-round-robin swap. A load and a store of different harts to one word in one
-cycle then return the old word, since the load is granted later.
+round-robin swap. Because the load is granted in a later cycle, it returns the
+word as the store left it, or as a later store left it.
 
 Each bank keeps a mark for each safety hart ``h``. The mark changes only at
 the end of a cycle in which ``h`` leads the order (it owns the slot, the entry
 is valid and its counter is nonzero). It is then set when the bank withheld a
-load of ``h`` in that cycle and cleared otherwise. In a cycle in which ``h``
-leads the order, no store of hart 2 or 3 is granted in a bank marked for
-``h``. A withheld load of ``h`` is therefore granted in the next cycle in
-which ``h`` leads the order, because ``h`` is first in the order, the load is
-still its oldest candidate for the bank, and no store of another hart can
-meet it there. A safety hart's load is withheld at most once, and the
-withhold adds to its latency at most the wait from the withheld cycle to the
-next cycle in which its hart leads the order. Best-effort loads are not
-marked and have no such bound. A core reset clears every mark.
+load of ``h`` in that cycle, kept while ``h`` has a load candidate for the
+bank, and cleared when ``h`` has none. In a cycle in which ``h`` leads the
+order, no store of hart 2 or 3 is granted in a bank marked for ``h``. A
+withheld load stays a candidate until it is granted, so its mark stays set
+at least until then, and no store of another hart can meet it in a cycle that ``h`` leads. It is
+granted in the first such cycle in which no older load of ``h`` for the bank
+takes the port. A safety hart's load is withheld at most once, and the
+withhold adds to its latency at most the wait from the withheld cycle to that
+cycle. Best-effort loads are not marked and have no such bound. A match
+compares the row address alone, whatever the store's byte strobes. A core reset clears every mark.

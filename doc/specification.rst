@@ -328,21 +328,38 @@ load of a mailbox word at a lane head, while best-effort hart 2 runs a
 frame. The ECO therefore also keeps a retry mark per safety hart and bank, 16 flops in
 all. A bank's mark for hart ``h`` changes only at the end of a cycle in which
 ``h`` leads the order. It is then set when the bank withheld ``h``'s load in
-that cycle and cleared otherwise. In a cycle in which ``h`` leads the order,
-the stores of harts 2 and 3 are kept out of every bank marked for ``h``. A
-withheld load stays the oldest candidate of its hart for its bank, its hart
-is first in the order in its next led cycle, and its own stores to that
-bank cannot be eligible beside it, so it is granted then.
+that cycle, kept while ``h`` has a load candidate for the bank, and cleared
+when ``h`` has none. In a cycle in which ``h`` leads the order, the stores of
+harts 2 and 3 are kept out of every bank marked for ``h``. Stores of the
+other safety hart are never granted in a slot that ``h`` leads.
+
+A withheld load stays at its lane head and stays a candidate of its hart for
+its bank until it is granted, because every older store of its hart to that
+bank was granted before it became a candidate. The mark therefore stays set
+at least until the load is granted, and no store of another hart can meet it in the
+cycles that ``h`` leads. An older load of ``h`` to the same bank may still
+take the port first, since loads of one hart to one bank are granted oldest
+first. A first form of the rule cleared the mark in any led cycle without a
+withhold, and that case then let the mailbox load be withheld a second time
+(test ``retry_older_load``).
 
 Each load of a safety hart is therefore withheld at most once. The ECO adds
 to its latency at most the wait from the withheld cycle to the next cycle in
-which its hart leads the order, that is, owns a valid slot with its counter
-nonzero. That wait follows from the hart's own table entries and budget, as
-its ordinary slot wait does, so the dependence on other partitions is one
-such wait per load. With the default table it is 4 cycles while the budget
-lasts. The latency monitor reports any overrun. The best-effort harts lose
-the marked banks' store ports for one cycle after each withhold. Their own
+which its hart leads the order and grants it, that is, owns a valid slot
+with its counter nonzero and has no older load for the bank. That wait
+follows from the hart's own table entries, budget and loads, as its ordinary
+slot wait does, so the dependence on other partitions is one such wait per
+load. With the default table it is 4 cycles while the budget lasts and no
+older load waits. The latency monitor reports any overrun. The best-effort
+harts lose a marked bank's store port in the cycles that ``h`` leads, for as
+long as ``h`` has loads waiting for that bank after a withhold. Their own
 loads are not marked and have no bound.
+
+The compare uses the row address alone, so a store with partial byte strobes
+withholds a load of its word too. A withheld load keeps its lane and the
+bank's load port for that cycle, and the port is not offered to another
+hart. The same hart's other grants of that cycle charge its budget and count
+for the round-robin order as usual. A core reset clears every mark.
 
 The base design is prepared for the change on a frozen layout. The granted
 row addresses of each bank are selected in cycle 2 from per-hart candidates.
@@ -355,8 +372,8 @@ stays below 60% around the arbiter.
 
 The ECO's size is estimated from the gates below. The compare and the
 withhold gate make up the requirement's estimate of about 120 gates, and the
-retry marks add 56 cells and change 16. The 184 instances are about 0.3% of
-the 62,947 cells of the first synthesis, well within the 2% that the ECO may
+retry marks add 88 cells and change 16. The 200 instances are about 0.3% of
+the 63,856 cells of the base synthesis, well within the 2% that the ECO may
 add or move. The 16 flops join existing clock leaves at the
 centre and the core scan chains.
 
@@ -367,10 +384,11 @@ part                                                           added      change
 withhold gate into each load-commit net (``a21boi``)           8
 retry marks (``sdfrtp``)                                       16
 mark set per hart and bank (``and3``)                          16
+mark kept while a load waits (``a21o``)                        16
 mark update per hart and bank (``mux2``)                       16
 leading hart's mark per bank (``a22o``)                        8
 best-effort store selection, one more input per bank and hart             16
-total                                                          168        16
+total                                                          184        16
 =============================================================  =========  =========
 
 The ECO is a script on the routed base database. Its RTL and test changes

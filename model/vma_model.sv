@@ -2,7 +2,8 @@
 
 module vma_model #(
   parameter int QUEUE_ROWS = 3,
-  parameter logic [3:0] RING_NODE = 4'd1
+  parameter logic [3:0] RING_NODE = 4'd1,
+  parameter string REVISION = "base"
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,6 +42,16 @@ module vma_model #(
   localparam int WORDS = 512;
 
   assign north_scan_out = '0;
+
+  // revision, from the parameter or +revision=base|eco
+  string revision_name;
+  logic  eco;
+
+  initial begin
+    revision_name = REVISION;
+    void'($value$plusargs("revision=%s", revision_name));
+    eco = revision_name == "eco";
+  end
 
   // reset synchronizers
   logic core_meta, core_sync;
@@ -107,6 +118,11 @@ module vma_model #(
   logic [5:0] budget_count [2];
   logic       commit_pending;
   logic [1:0] round_robin_first;
+
+  // late change: retry mark per safety hart and bank, and counts for the bench
+  logic [BANKS-1:0] retry_mark [2];
+  int withheld_loads = 0;
+  int kept_out_stores = 0;
 
   // credits and status
   int   credit_count [4];
@@ -251,6 +267,8 @@ module vma_model #(
     end
     commit_pending = 1'b0;
     round_robin_first = 2'd2;
+    retry_mark[0] = '0;
+    retry_mark[1] = '0;
 
     for (int l = 0; l < LANES; l++) begin
       load_granted_valid[l] = 1'b0;
@@ -357,6 +375,9 @@ module vma_model #(
       automatic logic frame_restart;
       automatic logic [2:0] entry;
       automatic int owner;
+      automatic int leader;
+      automatic logic [BANKS-1:0] leader_withheld;
+      automatic logic [BANKS-1:0] leader_candidate;
 
       // east output register and return path
       for (int l = 0; l < LANES; l++) begin
@@ -423,6 +444,9 @@ module vma_model #(
           order_length++;
         end
       end
+      leader = (order_length > 0 && order[0] < 2) ? order[0] : -1;
+      leader_withheld = '0;
+      leader_candidate = '0;
 
       // lane claims
       for (int l = 0; l < LANES; l++) begin
@@ -441,6 +465,13 @@ module vma_model #(
         store_granted_valid[b] = 1'b0;
         for (int k = 0; k < order_length && !done; k++) begin
           automatic int h = order[k];
+          // a bank marked for the leading safety hart takes no best-effort store
+          if (eco && leader >= 0 && h >= 2 && retry_mark[leader][b]) begin
+            for (int l = 0; l < LANES; l++)
+              if (head_eligible[h][l] && queue_store[h][head[h][l]] && bank_of(queue_addr[h][head[h][l]][l]) == b)
+                kept_out_stores++;
+            continue;
+          end
           for (int l = 0; l < LANES && !done; l++) begin
             automatic int r = head[h][l];
             if (head_eligible[h][l] && queue_store[h][r] && bank_of(queue_addr[h][r][l]) == b) begin
@@ -473,7 +504,17 @@ module vma_model #(
                 best_lane = l;
               end
           end
-          if (best_row < QUEUE_ROWS) begin
+          if (h == leader && best_row < QUEUE_ROWS)
+            leader_candidate[b] = 1'b1;
+          // Late change: a load that meets the bank's granted store on its row is withheld.
+          // The port and the lane claim stay taken, so both are idle in this cycle.
+          if (best_row < QUEUE_ROWS && eco && store_granted_valid[b]
+              && store_granted_row[b] == row_of(queue_addr[h][best_row][best_lane])) begin
+            done = 1'b1;
+            withheld_loads++;
+            if (h == leader)
+              leader_withheld[b] = 1'b1;
+          end else if (best_row < QUEUE_ROWS) begin
             done = 1'b1;
             granted[h][best_row][best_lane] = 1'b1;
             hart_granted[h] = 1'b1;
@@ -588,6 +629,10 @@ module vma_model #(
           budget_count[h]--;
       if (hart_granted[round_robin_first])
         round_robin_first = 5 - round_robin_first;
+      // A mark stays set while its hart still has a load for the bank, because an older
+      // load of that hart can take the port ahead of the withheld one.
+      if (eco && leader >= 0)
+        retry_mark[leader] = leader_withheld | (retry_mark[leader] & leader_candidate);
 
       if (frame_restart && pending_at_start)
         commit_pending = 1'b0;

@@ -1,15 +1,9 @@
-include = "signoff/vma.limits.toml"
+include = ["signoff/vma.limits.toml", "signoff/vma_$revision.toml"]
 name = "vma-$revision"
-design = "design.json"
 patience = 4
 
 [vars]
 revision = "base"
-
-[files]
-synth = "build/vma/1_synth.v"
-odb = "build/vma/6_final.odb"
-gds = "build/vma/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
