@@ -40,7 +40,7 @@ groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/6_final.odb
 final: $(BUILD)/handoff/vma.v
 gds: $(BUILD)/6_final.gds
-views: gds final $(foreach corner,$(CORNERS),$(BUILD)/handoff/vma_$(corner).lib)
+views: $(BUILD)/reports/views_read.txt
 
 # content stamps: a stage reruns when the text of one of its inputs changes, and
 # each stage reads only the platform section and its own sections of the setup
@@ -98,16 +98,30 @@ $(BUILD)/6_final.odb: $(BUILD)/6_groute.odb $(BUILD)/stamps/droute.md5
 	start=$$SECONDS; $(OPENROAD) flow/vma/droute.tcl 2>&1 | tee $(BUILD)/logs/6_droute.log; \
 	  echo "droute $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
-# hand-off: netlist, DEF, abstract, parasitics and constraints, then GDS and one Liberty view per corner
-$(BUILD)/handoff/vma.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb $(BUILD)/stamps/finish.md5
+# hand-off: netlist, DEF, abstract, constraints and parasitics per corner, then GDS and one
+# Liberty view per corner
+HANDOFF := $(BUILD)/handoff
+SPEFS := $(foreach corner,$(CORNERS),$(HANDOFF)/vma_$(corner).spef)
+LIBERTY := $(foreach corner,$(CORNERS),$(HANDOFF)/vma_$(corner).lib)
+FINISHED := $(HANDOFF)/vma.v $(HANDOFF)/vma_power.v $(HANDOFF)/vma.lef $(HANDOFF)/vma_func.sdc $(HANDOFF)/vma_shift.sdc $(SPEFS)
+
+$(FINISHED) $(BUILD)/6_final.def &: $(BUILD)/6_final.odb $(BUILD)/stamps/finish.md5
 	start=$$SECONDS; QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/vma/finish.tcl 2>&1 | tee $(BUILD)/logs/6_finish.log; \
 	  echo "finish $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def
 	$(PYTHON) flow/vma/stream.py $(DESIGN) $< $@ "$(STREAM_LEFS)" "$(STREAM_GDS)" $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
-$(BUILD)/handoff/vma_%.lib: $(BUILD)/handoff/vma.v
+$(HANDOFF)/vma.gds: $(BUILD)/6_final.gds
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(HANDOFF)/vma_%.lib: $(HANDOFF)/vma_%.spef $(HANDOFF)/vma.v
 	CORNER=$* $(OPENROAD) flow/vma/timing_model.tcl 2>&1 | tee $(BUILD)/logs/6_lib_$*.log
+
+# each view read back by the tool that takes it, and any view that can't be read fails
+$(BUILD)/reports/views_read.txt: $(FINISHED) $(BUILD)/6_final.def $(LIBERTY) $(HANDOFF)/vma.gds scripts/check_views.py scripts/check_views.tcl
+	@mkdir -p $(@D)
+	OPENROAD="$(OPENROAD)" $(PYTHON) scripts/check_views.py $(HANDOFF) $(BUILD)/6_final.def "$(CORNERS)" 2>&1 | tee $@
 
 # floorplan, scan chains and flow settings against the plan; UTIL_MAX bounds the utilization
 # of a placed database, and the routed one is held to the target itself
@@ -158,7 +172,7 @@ ci: function pin-check four-state check-macro-inputs check-floorplan scan-shift 
 # every level from its sources to GDS and the hand-off views, then the sign-off command and
 # the project's own checks on the routed database; every check runs, and any failure fails
 FINAL_DB := $(BUILD)/6_final.odb
-FINAL_SPEF := $(BUILD)/handoff/vma.spef
+FINAL_SPEF := $(HANDOFF)/vma_ss_100C_1v60.spef
 signoff: views
 	@mkdir -p build/checks
 	status=0; \

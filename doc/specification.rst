@@ -310,6 +310,11 @@ from a report, a review finding or a failing test, and its commit names it.
 The closure of the 45% outline is expected to need such a change in the
 queue and the crossbar (see Utilization).
 
+One such change is in the arbiter: the store winners and the safety harts'
+load candidates pass named kit buffers that the late change gates or reads
+on the routed database (section ECO revision). Its reason is the late
+change's trial, which found no net for those inputs in the flat netlist.
+
 ECO revision
 ------------
 
@@ -370,10 +375,22 @@ macro's ``csb1`` and the grant notice. The reserve on those paths and its
 check are derived in section Timing budgets, ECO reserve. Placement density
 stays below 60% around the arbiter.
 
+The base design also gives the change's other inputs named nets. Each store
+winner, ``store_win[4*b + h]`` for bank ``b`` and hart ``h``, and each load
+candidate of a safety hart, ``load_candidate[8*h + b]``, is driven by a kit
+buffer whose output every consumer reads, and placement holds these 48
+buffers against repair and buffer removal. The ECO replaces the 16 winner
+buffers of harts 2 and 3 (``buf_4``) with ``and2b_1`` gates of the same
+footprint, which force the winner low while the bank is barred. This equals
+keeping those stores out of the order, because the safety harts' winners
+never depend on the best-effort requests. The retry marks read the candidate
+nets, since in a cycle that ``h`` leads, its load candidate for a bank always
+wins that bank's load port.
+
 The ECO's size is estimated from the gates below. The compare and the
 withhold gate make up the requirement's estimate of about 120 gates, and the
 retry marks add 88 cells and change 16. The 200 instances are about 0.3% of
-the 63,856 cells of the base synthesis, well within the 2% that the ECO may
+the 64,441 cells of the base synthesis, well within the 2% that the ECO may
 add or move. The 16 flops join existing clock leaves at the
 centre and the core scan chains.
 
@@ -387,7 +404,7 @@ mark set per hart and bank (``and3``)                          16
 mark kept while a load waits (``a21o``)                        16
 mark update per hart and bank (``mux2``)                       16
 leading hart's mark per bank (``a22o``)                        8
-best-effort store selection, one more input per bank and hart             16
+store winners of harts 2 and 3, ``buf_4`` to ``and2b_1``                  16
 total                                                          184        16
 =============================================================  =========  =========
 
@@ -862,12 +879,12 @@ whose addresses settle so late that the compare would not fit, even where the
 load-commit paths keep their 2.5 ns. A bank for which a figure is missing
 fails the check.
 
-The retry marks' next state (compare, ``and3``, ``mux2``) ends at flops
-beside the compare, a shorter path than any through the load-commit net into
-the queue region. The mark enters each bank's best-effort store selection as
-one more input of a gate that is already there and comes from flops, so it
-adds no level to the grant loop. Both are covered by the ECO revision's own
-timing run.
+The retry marks' next state (compare, ``and3``, ``a21o``, ``mux2``) ends at
+flops beside the compare, a shorter path than any through the load-commit net
+into the queue region. The bar of each bank comes from the marks and the
+registered order, and it enters the grant loop at the ``and2b_1`` that
+replaces the winner's buffer, so it adds no level to the loop. Both are
+covered by the ECO revision's own timing run.
 
 Other cycles
 ~~~~~~~~~~~~
@@ -917,8 +934,9 @@ is 39,000 cells. The first synthesis counted 62,947 cells at three rows,
 ``QUEUE_ROWS`` is 3. One hart then sustains three rows in four cycles, and
 the full rate needs two harts.
 
-The planned size is about 63,850 cells at three rows (63,856 after
-synthesis and 63,848 in the sign-off count, run route-c). The estimate of
+The planned size is about 64,400 cells at three rows: 64,441 after
+synthesis with the late change's 48 hook buffers (section ECO revision), and
+63,848 in the sign-off count of run route-c before them. The estimate of
 39,000 cannot be met with every unit at its specified function, because the
 four queues and the two crossbars are as wide as the interface and the
 sixteen macro ports require: each bank port selects among 32 lane heads of

@@ -19,10 +19,10 @@
 +  input  logic [71:0]  load_row,
    output logic [31:0]  store_grant,
    output logic [31:0]  load_ready,
-   output logic [31:0]  store_win,
-@@ -53,6 +55,10 @@
-   logic [255:0] load_lane;
+   (* keep *)
+@@ -56,6 +58,10 @@
    logic [31:0] load_candidate;
+   logic [31:0] store_first;
    logic [7:0]  load_offered;
 +  logic [7:0]  row_match;
 +  logic [7:0]  load_allowed;
@@ -31,16 +31,38 @@
  
    logic [3:0]  store_granted;
    logic [3:0]  load_granted;
-@@ -219,6 +225,8 @@
-         store_want[hart] = store_candidate[8*hart + bank];
-         load_want[hart] = load_candidate[8*hart + bank];
-       end
-+      store_want[2] = store_want[2] && !store_barred[bank];
-+      store_want[3] = store_want[3] && !store_barred[bank];
-       store_win[4*bank +: 4] = first_in_order(store_want, order[3*(8 + bank/4) +: 3]);
-       load_win[4*bank +: 4] = first_in_order(load_want, order[3*(8 + bank/4) +: 3]);
-       store_commit[bank] = |store_win[4*bank +: 4];
-@@ -239,9 +247,51 @@
+@@ -240,14 +246,23 @@
+   end
+ 
+   // Each store winner, bank b of hart h at [4*b + h], is driven by a kit
+-  // buffer that every consumer reads, the ports included. The late change
+-  // replaces the buffers of harts 2 and 3 with gates that bar the bank, and
+-  // buf_4 has the footprint of that gate, so the swap moves no cell.
++  // cell that every consumer reads, the ports included. The winners of
++  // harts 2 and 3 are forced low in a barred bank, which is the same as
++  // keeping their stores out of the order, because the safety harts' winners
++  // never depend on them.
+   for (genvar index = 0; index < 32; index++) begin : store_point
+-    sky130_fd_sc_hd__buf_4 store_win_buffer (
+-      .A(store_first[index]),
+-      .X(store_win[index])
+-    );
++    if (index % 4 < 2) begin : safety
++      sky130_fd_sc_hd__buf_4 store_win_buffer (
++        .A(store_first[index]),
++        .X(store_win[index])
++      );
++    end else begin : best_effort
++      sky130_fd_sc_hd__and2b_1 store_win_gate (
++        .A_N(store_barred[index/4]),
++        .B(store_first[index]),
++        .X(store_win[index])
++      );
++    end
+   end
+ 
+   always_comb begin
+@@ -270,9 +285,51 @@
      end
    end
  
@@ -93,7 +115,7 @@
        .X(load_commit[bank])
      );
    end
-@@ -280,6 +330,31 @@
+@@ -311,6 +368,33 @@
      end
    end
  
@@ -102,6 +124,8 @@
 +  // best-effort stores are kept out of the bank, so a safety hart's load is
 +  // withheld at most once. The mark is kept while the hart still has a load
 +  // for the bank, because an older load of the hart can take the port first.
++  // In a led cycle the hart's load candidate wins the bank's load port, so the
++  // candidate stands for the winner in the set term.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      retry_mark <= '0;
@@ -109,7 +133,7 @@
 +      for (int hart = 0; hart < 2; hart++) begin
 +        for (int bank = 0; bank < 8; bank++) begin
 +          if (lead[hart])
-+            retry_mark[8*hart + bank] <= (store_commit[bank] && row_match[bank] && load_win[4*bank + hart])
++            retry_mark[8*hart + bank] <= (store_commit[bank] && row_match[bank] && load_candidate[8*hart + bank])
 +                                         || (retry_mark[8*hart + bank] && load_candidate[8*hart + bank]);
 +        end
 +      end

@@ -14,6 +14,7 @@ module vma_slot_arb (
   input  logic [255:0] lane_older,
   output logic [31:0]  store_grant,
   output logic [31:0]  load_ready,
+  (* keep *)
   output logic [31:0]  store_win,
   output logic [31:0]  load_win,
   output logic [255:0] load_pick,
@@ -51,7 +52,9 @@ module vma_slot_arb (
   logic [31:0] claim;
   logic [31:0] store_candidate;
   logic [255:0] load_lane;
+  logic [31:0] load_claimed;
   logic [31:0] load_candidate;
+  logic [31:0] store_first;
   logic [7:0]  load_offered;
 
   logic [3:0]  store_granted;
@@ -183,17 +186,29 @@ module vma_slot_arb (
   // candidates per hart and bank
   always_comb begin
     store_candidate = '0;
-    load_candidate = '0;
+    load_claimed = '0;
     for (int hart = 0; hart < 4; hart++) begin
       for (int lane = 0; lane < 8; lane++) begin
         for (int bank = 0; bank < 8; bank++) begin
           load_lane[64*hart + 8*lane + bank] = load_banks[64*hart + 8*lane + bank] && claim[8*hart + lane];
           store_candidate[8*hart + bank] = store_candidate[8*hart + bank] || store_lanes[64*hart + 8*lane + bank];
-          load_candidate[8*hart + bank] = load_candidate[8*hart + bank] || load_lane[64*hart + 8*lane + bank];
+          load_claimed[8*hart + bank] = load_claimed[8*hart + bank] || load_lane[64*hart + 8*lane + bank];
         end
       end
     end
   end
+
+  // Each load candidate of a safety hart, bank b of hart h at [8*h + b], is
+  // driven by a kit buffer that every consumer reads. The late change reads
+  // these nets for its retry marks.
+  for (genvar index = 0; index < 16; index++) begin : candidate_point
+    sky130_fd_sc_hd__buf_2 load_candidate_buffer (
+      .A(load_claimed[index]),
+      .X(load_candidate[index])
+    );
+  end
+
+  assign load_candidate[31:16] = load_claimed[31:16];
 
   // oldest claimed load of each hart per bank
   always_comb begin
@@ -219,8 +234,24 @@ module vma_slot_arb (
         store_want[hart] = store_candidate[8*hart + bank];
         load_want[hart] = load_candidate[8*hart + bank];
       end
-      store_win[4*bank +: 4] = first_in_order(store_want, order[3*(8 + bank/4) +: 3]);
+      store_first[4*bank +: 4] = first_in_order(store_want, order[3*(8 + bank/4) +: 3]);
       load_win[4*bank +: 4] = first_in_order(load_want, order[3*(8 + bank/4) +: 3]);
+    end
+  end
+
+  // Each store winner, bank b of hart h at [4*b + h], is driven by a kit
+  // buffer that every consumer reads, the ports included. The late change
+  // replaces the buffers of harts 2 and 3 with gates that bar the bank, and
+  // buf_4 has the footprint of that gate, so the swap moves no cell.
+  for (genvar index = 0; index < 32; index++) begin : store_point
+    sky130_fd_sc_hd__buf_4 store_win_buffer (
+      .A(store_first[index]),
+      .X(store_win[index])
+    );
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
       store_commit[bank] = |store_win[4*bank +: 4];
     end
   end

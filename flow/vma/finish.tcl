@@ -14,21 +14,30 @@ write_verilog -include_pwr_gnd $views_dir/${design}_power.v
 write_def $build_dir/6_final.def
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
-# parasitics
-# the kit's extraction rules for the flow's sky130hd set-up, one corner at nominal wires
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $views_dir/$design.spef
-
 # constraints of both modes, as the tool reads them after the tree
+# write_sdc resolves each port budget to a number against its reference register, so the
+# written files source nothing
 write_sdc -no_timestamp $views_dir/${design}_func.sdc
 read_sdc [dict get $sdc_files shift]
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $views_dir/${design}_shift.sdc
-
-# final reports from the extracted wires, functional mode
 read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
+
+# parasitics, one extraction per corner
+# the kit's OpenRCX rules come at minimum, nominal and maximum interconnect. The slow corner
+# takes the maximum and the fast one the minimum. Each SPEF is read after the functional
+# constraints, because a set_load that follows it is timed wrongly until it is read again.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set wire_corner {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
+define_process_corner -ext_model_index 0 wires
+foreach corner $corners {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $wire_corner $corner].calibre
+    write_spef $views_dir/${design}_$corner.spef
+    read_spef -corner $corner $views_dir/${design}_$corner.spef
+}
+
+# final reports from the extracted wires, functional mode
 report_timing_summary $reports_dir/final_timing_slow.txt $slow_corner
 report_timing_summary $reports_dir/final_timing_fast.txt $fast_corner
 report_clock_skew -setup > $reports_dir/final_skew.txt

@@ -7,5 +7,5 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 open_stage 6_final 0 [list $corner]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/handoff/$design.spef
+read_spef $build_dir/handoff/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/handoff/${design}_$corner.lib

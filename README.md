@@ -49,7 +49,7 @@ mutant figures come from the sign-off run of route-c.
 | power with the workload's activity | (reported) | 135.9 mW, 67.9 of it the macros' (estimate: typical-only macro view) | route-c |
 | layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4), grid on met5 | route-c |
 | static IR drop | 3% per rail | 2.98 mV, 0.17% | route-c |
-| size | about 39,000 cells (estimate); planned 63,850 at three rows | 63,848 cells in the sign-off count at three rows | route-c |
+| size | about 39,000 cells (estimate); planned 64,400 at three rows | 63,848 cells in the sign-off count at three rows | route-c |
 | coverage | 90% of lines and branches | 100% and 100% | route-c |
 | mutants | 85% overall, 70% in control | 96.7% and 95% | route-c |
 | scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-c |
@@ -143,7 +143,7 @@ Each open item that a check measures stands in `signoff/pending` with its figure
 - Antenna repair stays off while the global route overflows, because its
   incremental global route does not finish under the overflow.
 - The cell count is well above the customer's estimate of 39,000. The
-  planned size is about 63,850 cells at three rows, the bottom of the
+  planned size is about 64,400 cells at three rows, the bottom of the
   allowed range, with the queues and crossbars as specified
   (`doc/specification.rst`, section Size).
 - The Murphi models leave out the tick, the east return path, collisions of
