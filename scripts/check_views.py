@@ -53,7 +53,7 @@ with open(f"{views_dir}/{design}.lef") as handle:
         bits = pins.get(base, (direction.lower(), 0))[1]
         pins[base] = (direction.lower(), bits + 1)
 
-# GDS in KLayout: the top cell alone at the top, covering exactly the die
+# GDS in KLayout, with vma the only top cell and its box the die
 gds = f"{views_dir}/{design}.gds"
 layout = db.Layout()
 try:
@@ -79,7 +79,7 @@ with tempfile.TemporaryDirectory() as scratch:
         if result is None:
             continue
         if result.returncode != 0:
-            fail(f"Yosys Liberty {corner}: {(result.stdout + result.stderr).strip().splitlines()[-1:]}")
+            fail(f"Yosys Liberty {corner}: {' '.join((result.stdout + result.stderr).split()[-12:])}")
             continue
         with open(ports_file) as handle:
             ports = json.load(handle)["modules"][design]["ports"]

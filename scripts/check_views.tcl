@@ -59,7 +59,7 @@ if {![info exists ::env(READ_MODE)]} {
         fail "abstract LEF: size $width x $height um, die $die_width x $die_height um"
     }
 
-    # every pin has a shape on the outline
+    # every pin has a shape, and every signal pin meets the outline
     foreach mterm [$master getMTerms] {
         set name [$mterm getName]
         set direction($name) [string tolower [$mterm getIoType]]
@@ -140,8 +140,8 @@ if {![info exists ::env(READ_MODE)]} {
     conclude
 }
 
-# one mode's constraints on the hand-off netlist; the functional session also reads the SPEF
-# of every corner
+# one mode's constraints on the hand-off netlist, and in the functional session the SPEF of
+# every corner
 set mode $::env(READ_MODE)
 read_lef $tech_lef
 read_lef $cell_lef
@@ -158,7 +158,7 @@ if {[catch {read_verilog $views_dir/$design.v
 }
 puts "check_views: netlist read, [llength [get_cells *]] instances, [llength [get_ports *]] ports"
 
-# written standalone: nothing sourced, no variable and no expression left
+# standalone, with nothing sourced and no variable or expression left
 set sdc $views_dir/${design}_$mode.sdc
 set handle [open $sdc]
 set text [read $handle]
@@ -172,19 +172,19 @@ foreach line [split $text \n] {
     }
 }
 
-if {[read_clean "$mode SDC" read_sdc $sdc]} {
-    # every object that a constraint names is found in the netlist and its libraries
-    set queries [lsort -unique [regexp -all -inline {\[get_(?:ports|pins|nets|cells|clocks|lib_cells) \{[^\}]*\}\]} $text]]
-    set empty 0
-    foreach query $queries {
-        regexp {\[(get_\w+) \{([^\}]*)\}\]} $query -> command names
-        if {[llength [$command -quiet $names]] == 0} {
-            fail "$mode SDC: $command {$names} matches nothing"
-            incr empty
-        }
+read_clean "$mode SDC" read_sdc $sdc
+
+# every object that a constraint names is found in the netlist and its libraries
+set queries [lsort -unique [regexp -all -inline {\[get_(?:ports|pins|nets|cells|clocks|lib_cells) \{[^\}]*\}\]} $text]]
+set empty 0
+foreach query $queries {
+    regexp {\[(get_\w+) \{([^\}]*)\}\]} $query -> command names
+    if {[llength [$command -quiet $names]] == 0} {
+        fail "$mode SDC: $command {$names} matches nothing"
+        incr empty
     }
-    puts "check_views: $mode SDC, [llength $queries] object queries, $empty match nothing"
 }
+puts "check_views: $mode SDC, [llength $queries] object queries, $empty match nothing"
 
 # parasitics of every corner, where a driver may lack them only when nothing loads it, as the
 # macros' unused dout0 pins

@@ -28,8 +28,6 @@ set_propagated_clock [all_clocks]
 # the kit's OpenRCX rules come at minimum, nominal and maximum interconnect. The slow corner
 # takes the maximum and the fast one the minimum. Each SPEF is read after the functional
 # constraints, because a set_load that follows it is timed wrongly until it is read again.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set wire_corner {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
 define_process_corner -ext_model_index 0 wires
 foreach corner $corners {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $wire_corner $corner].calibre

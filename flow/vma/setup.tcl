@@ -119,4 +119,5 @@ set antenna_margin 30
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # hand-off
-set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set wire_corner {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}

@@ -100,7 +100,7 @@ a link to a cache folder; every result is rebuilt from committed files.
 | `make ci` | the test command: the testbench with coverage and mutants, the macro pin check, the four-state simulation, the reset-path check, the flow through detailed placement with the floorplan and scan checks, the scan shift simulation and `signoff run --early` on the placed database |
 | `make function` | `signoff run signoff/vma.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make route` | the flow to each stage, one database per stage under `build/vma/` |
-| `make views` | GDS, netlist, DEF, abstract LEF, SPEF, SDC of both modes and one Liberty view per corner, under `build/vma/handoff/` |
+| `make views` | GDS, netlist, abstract LEF, one SPEF and one Liberty view per corner and the standalone SDC of each mode under `build/vma/handoff/` (DEF in `build/vma/`), each view read back by the tool that consumes it |
 | `make signoff` | every stage from the sources, then `signoff run` and all own checks on the routed database |
 | `make check-floorplan`, `make check-reserve`, `make check-macro-inputs` | the own checks, one at a time |
 | `make model` | both Murphi models (outside CI, about four minutes) |
