@@ -12,23 +12,25 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set load_commit_nets [get_nets -hierarchical *load_commit*]
 set_dont_touch [get_cells -of_objects [get_pins -of_objects $load_commit_nets -filter "direction == output"]]
 
-# the store-winner and load-candidate buffers whose nets it gates or reads are held the same way
+# The store-winner and load-candidate buffers whose nets it gates or reads keep their output
+# nets for good, which also keeps each buffer. The cells themselves are held only through the
+# buffer removal, because repair stops (RSZ-3006) where it would buffer the net into a held cell.
 set hook_buffers [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}]
 if {[llength $hook_buffers] != 48} {
     error "found [llength $hook_buffers] store-winner and load-candidate buffers, expected 48"
 }
 set hook_nets [get_nets -of_objects [get_pins -of_objects $hook_buffers -filter "direction == output"]]
 set_dont_touch $hook_buffers
+set_dont_touch $hook_nets
 
 # Synthesis buffers are removed, because synthesis built their trees without any wire in view and
 # the placer then follows those trees. In a trial on this outline the legalized wire fell from
 # 5.40 to 5.00 m and the global route overflow by 13%. The load-commit and hook nets are held
 # during the removal so that none of them is merged into its neighbour.
 set_dont_touch $load_commit_nets
-set_dont_touch $hook_nets
 remove_buffers
 unset_dont_touch $load_commit_nets
-unset_dont_touch $hook_nets
+unset_dont_touch $hook_buffers
 
 # port buffers
 buffer_ports -buffer_cell $port_buffer
