@@ -107,6 +107,13 @@ foreach inst [dict values $banks] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The 15 um side margins leave rows of 5 um beside the macro columns. No strap crosses them,
+# so their taps would float (PSM-0069), and no cell may stand there anyway.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[to_um [expr {[$box xMax] - [$box xMin]}]] < 20.0} { odb::dbRow_destroy $row }
+}
+
 # the channels carry only the return registers, so the placer may fill them to a third
 dict for {name region} [floorplan_regions] {
     if {![string match channel_* $name]} continue

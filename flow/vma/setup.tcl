@@ -40,10 +40,10 @@ set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
 # floorplan
 set core_inset 5.0
 set macro_halo 5.0
-set west_margin 30.0
-set east_margin 45.0
-set spine_width 238.6
-set street_height 350.0
+set west_margin 15.0
+set east_margin 15.0
+set spine_width 483.6
+set street_height 610.0
 set channel_height 50.0
 set aspect_ratio 1.3
 set channel_max_density 30
@@ -84,8 +84,11 @@ set grid_layer met5
 set place_density 0.50
 set port_buffer sky130_fd_sc_hd__buf_4
 set placement_fanout 24
-set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-set congestion_iterations 10
+# The global router already takes the rails and cell shapes off each layer. The adjustments
+# keep room for pin access: placed cells have 23 signal pins per 6.9 um routing cell at the
+# 90th percentile (run route-c), which takes about a fifth of the met1 tracks there and a
+# sixth of met2, where about half of them leave through a via.
+set layer_adjustment {met1 0.2 met2 0.15 met3 0.05 met4 0.05}
 set wire_rc_signal met2
 set wire_rc_clock met4
 set picture_width 380
@@ -109,9 +112,10 @@ set hold_buffer_percent 10
 set legalize_displacement {1500 300}
 
 # routing
-# more rip-up rounds only lengthen the detours here: on the enlarged outline 50 rounds left
-# 11.1 m of wire and an overflow of 281,000, and 10 rounds 8.8 m and 106,000
-set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 10}]
+# Under a global overload more rip-up rounds only lengthened the detours (50 rounds left an
+# overflow of 281,000 and 10 rounds 106,000 in run route-a). At about half of the tracks the
+# rounds have room, and 10 of them left 10,931 of overflow at hot spots (trial f3n).
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 30}]
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
