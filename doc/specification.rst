@@ -557,8 +557,28 @@ to whole sites and rows: 3,629 sites of 0.46 um by 799 rows of 2.72 um, or
 1,669.34 x 2,173.28 um (3,627,943 um2). Its free part is 1,351,635 um2, and
 the first pass's cells fill 44.9% of it. A spine of 237.8 um would give
 45.05%, because the core height moves in whole rows. This outline is fixed
-at RTL freeze. The first pass also shows that the design does not route on
-it as it stands (see Utilization).
+at RTL freeze, and the die-area goal of the specification holds it.
+
+The design does not route on the set outline as it stands. Its trials
+(runs/outline_trials.rst) show that the queue and crossbar logic, packed
+at the placer's density, needs more tracks than the cross around it
+holds, and that spreading it lengthens the wire as fast as it adds
+tracks. Until a change of the data flow cuts that wire, the block is built
+on the smallest of the tried outlines whose global route came near a
+clean result, with the same aspect ratio:
+
+==================  ==================================  ==========
+direction           sum                                 um
+==================  ==================================  ==========
+width               15 + 683.1 + 483.6 + 683.1 + 15     1,879.8
+height              1.3 x 1,879.8                       2,443.74
+rows and gaps       4 x 416.54 + 610 + 2 x 50           2,376.16
+top, bottom margin  (2,443.74 - 2,376.16) / 2           33.79
+==================  ==================================  ==========
+
+That die is 4,593,742 um2, 25% over the set outline, and the cells fill
+about a quarter of its free core instead of 45%. Both misses are listed
+as pending with the figures of the last run.
 
 Street, spine, channels and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -566,12 +586,13 @@ Street, spine, channels and margins
 Pins on the west and east edges use met3, whose pitch in the kit's
 technology LEF is 0.68 um (horizontal). The 393 west pins at one pin per
 track span 393 x 0.68 = 267.24 um, and the 304 east pins span 206.72 um.
-The street is 350 um tall, which keeps the west pins 41.4 um clear of the
-inner macros on either side and leaves room for those macros' store-edge
-pin access. The west pins cannot lie beside a macro, because the macros
+On the set outline the street is 350 um tall, which keeps the west pins
+41.4 um clear of the inner macros on either side and leaves room for those
+macros' store-edge pin access. The working outline's street is 610 um. The west pins cannot lie beside a macro, because the macros
 block the routes behind them.
 
-The spine is 238.6 um wide. Its centre, 238.6 x 350 um, is the region that
+On the set outline the spine is 238.6 um wide (483.6 um on the working
+outline). Its centre, 238.6 x 350 um, is the region that
 the arbiter, address selection and commit need (see Regions), and it puts
 them within 350 um of the inner macros' store pins. Its vertical
 tracks carry the store bundles of the outer-row banks, 36 data and strobe
@@ -587,12 +608,16 @@ east margin and ``addr1[1:0]`` and ``clk1`` of two macros, about 70 nets.
 The 50 um give 73 met3 tracks and about 70 free met1 tracks over the return
 registers, and the nets use about half.
 
-The west margin is 30 um and carries only the left macros' ``addr1[6:2]``
-and ``csb1``. No cell is placed in the side margins beside the macro columns
+On the set outline the west margin is 30 um and carries only the left
+macros' ``addr1[6:2]`` and ``csb1``. On the working outline both side
+margins are 15 um, which holds those six met3 pins of each macro with room
+to spare, and the rows that the macro halos leave in them are removed,
+because no strap reaches their taps. No cell is placed in the side margins beside the macro columns
 or in the top and bottom margins. A cell there sits far from the logic it
-serves, and the first placements put about a tenth of the wire into them. The east margin is 45 um because it also carries the right
-column's 64 return bits of each channel to the east end of the street,
-with 97 met2 tracks and the free met4 tracks there. The 33.7 um top and
+serves, and the first placements put about a tenth of the wire into them. The east margin of the set outline is 45 um because it also carries the
+right column's 64 return bits of each channel to the east end of the
+street, with 97 met2 tracks and the free met4 tracks there. On the working
+outline those bits leave the channels through the wider spine. The 33.7 um top and
 bottom margins carry the outer rows' store-edge pins, 40 nets along each
 macro against 49 met3 tracks.
 
@@ -723,8 +748,11 @@ The design does not yet route at that density. On the planned outline of
 an overflow of 301,298, and even an enlarged cross of 1,841.2 x 2,393.56 um
 (29.1%) keeps 106,268 (runs/route_first.rst). The macros block every signal
 layer over two thirds of the die, and the queue and crossbar need about
-8.5 m of wire in the cross between them. Closing the 45% outline needs less
-wire there, which is the next step of work, and stays open in
+8.5 m of wire in the cross between them. On the set outline, neither the
+floorplan nor the routing resources closed that gap
+(runs/outline_trials.rst), so the block is built on the working outline
+above at about 25%. Closing the 45% outline needs less wire in the queue
+and crossbar, which is the next step of work, and stays open in
 ``signoff/pending``. ``scripts/check_floorplan.tcl`` computes the figure and
 checks the outline, aspect ratio, keep-outs, pin sides, macro orientations,
 scan chains and routing layers on the placed database, and ``make signoff``
