@@ -211,3 +211,17 @@ $(eval $(call eco_patch,tb))
 
 eco-synth: eco-rtl
 	$(MAKE) synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+
+# The late change is a script on the base's databases. The trial times it on the clock-tree
+# database. The change itself is made on the routed database, and the ECO build is then
+# finished and streamed by the base's own rules, which must take that database as it is.
+.PHONY: eco-trial eco
+
+eco-trial: $(BUILD)/5_cts.odb
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_MODE=trial ECO_BASE=$< BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/vma/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_trial.log
+
+eco: eco-synth $(BUILD)/6_final.odb
+	rm -rf $(ECO_BUILD)/handoff $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds
+	ECO_MODE=final ECO_BASE=$(BUILD)/6_final.odb BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/vma/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_eco.log
+	$(MAKE) views BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" -o $(ECO_BUILD)/6_final.odb

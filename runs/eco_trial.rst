@@ -1,0 +1,50 @@
+Late change, timing trial on the clock-tree database
+====================================================
+
+``make eco-trial`` applies the late change by ``flow/vma/eco.tcl`` to a copy
+of the base's clock-tree database and times it at ss_100C_1v60 with the
+sign-off derates and propagated clocks. The database was built from commit
+``4973a12`` (the RTL with the store-winner and load-candidate hooks) and the
+placement fix of ``b5b73a2``, on the set outline, through the clock tree
+(after the tree, setup +0.488 ns and hold +0.100 ns at ff).
+
+Size
+----
+
+The change adds 184 cells and swaps 16 in place (the best-effort store
+winners' ``buf_4`` for ``and2b_1`` of the same footprint), and moves none:
+0.287% of the base's 69,639 cells, inside the 2% that the late change may
+touch. The 16 retry marks joined chains 4, 5 and 6 and existing clock
+leaves. The sign-off ``rtl`` and ``equiv`` checks pass on the result
+(8,126 registers, 347 outputs and 472 macro inputs proven), and ``equiv``
+fails on the unchanged base, as it must.
+
+Timing
+------
+
+The change misses setup by 4.334 ns in the worst bank:
+
+.. code-block:: text
+
+   net                     base_ns     eco_ns   taken_ns reserve_ns
+   load_commit[5]            0.488     -3.474      3.963      2.500
+   load_commit[6]            0.591     -4.334      4.926      2.500
+
+``scripts/check_reserve.tcl`` on the base database predicts the same: the
+load-commit paths keep only 0.488 ns against the 2.5 ns reserve, and the
+address compare misses by 2.6 to 4.0 ns in every bank. In bank 6 the
+granted load row arrives 7.45 ns after the clock edge with a 1.0 ns slew,
+the compare, withhold gate and buffer take 1.92 ns (1.4 ns estimated in
+the specification), and the consumers of ``load_commit`` need 6.0 ns more.
+The retry marks' own paths keep 1.1 ns or more, and the new flops' hold
++0.34 ns at ff.
+
+The change therefore does not fit the base as built. The row selection
+follows the grant inside the loop, so the compare waits for the whole
+grant. Closing it needs the base to select or compare the rows before the
+grant (for example a compare of every store candidate row against every
+load candidate row of a bank, which the winners then pick), or a shorter
+commit fan-out. Both change the loop's structure, and neither has been
+tried. The miss stays in ``signoff/pending`` (``check_reserve``).
+
+The full reports are in ``eco_trial/``.
