@@ -1,5 +1,12 @@
 `timescale 1ns/1ps
 
+module sky130_fd_sc_hd__buf_2 (
+  input  wire A,
+  output wire X
+);
+  assign X = A;
+endmodule
+
 module sky130_fd_sc_hd__buf_4 (
   input  wire A,
   output wire X
