@@ -17,21 +17,6 @@ foreach {layer adjustment} $layer_adjustment {
 global_route -allow_congestion -verbose -congestion_iterations $route_iterations \
     -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
-
-# repair on the routed wires
-# Placement estimates draw each net as its shortest tree, and the routed detours put up to
-# 180 fF behind single nand2 gates of the grant loop (2.9 ns slews, 6 ns of setup lost at
-# global route in a trial). Slew, load and setup are repaired on the global route's wires,
-# and the moved and added cells are routed again incrementally.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement -max_displacement $legalize_displacement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]
 report_timing_summary $reports_dir/groute_timing_slow.txt $slow_corner
 report_timing_summary $reports_dir/groute_timing_fast.txt $fast_corner

@@ -112,10 +112,10 @@ set hold_buffer_percent 10
 set legalize_displacement {1500 300}
 
 # routing
-# Under a global overload more rip-up rounds only lengthened the detours (50 rounds left an
-# overflow of 281,000 and 10 rounds 106,000 in run route-a). At about half of the tracks the
-# rounds have room, and 10 of them left 10,931 of overflow at hot spots (trial f3n).
-set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
+# More rip-up rounds only lengthen the detours: 50 rounds left an overflow of 281,000 and 10
+# rounds 106,000 in run route-a, and on the working outline 30 rounds left 19,191 against
+# 10,931 after 10 in trial f3n (run route-d, stopped)
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 10}]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 30}]
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
