@@ -26,8 +26,13 @@ unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
 # the macro inputs carry the gate area of the run-time LEF, so long nets into them get diodes too;
 # under heavy overflow the incremental global route behind the repair ran for over half an hour
 # without an end (runs route-a and route-b), so a run can set the iterations to 0 and skip it
+# the late change's hook nets are held against repair, and a diode on them changes no function
 if {$antenna_iterations > 0} {
+    set hook_nets [get_nets -of_objects [get_pins -of_objects \
+        [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
+    unset_dont_touch $hook_nets
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    set_dont_touch $hook_nets
     check_placement -verbose
 }
 save_stage 6_groute
