@@ -794,9 +794,20 @@ clock         insertion delay  skew
 The skew of ``clk`` is the port budget's 2% of the period, and ``ring_clk``
 has about a hundred flops in one region. Insertion delay costs the ports
 nothing, so its bound only keeps the tree to about eight buffer levels of
-0.25 ns. Sinks are clustered in groups of at most 20 within 60 um, and the
-macro clock pins in groups of four within 500 um. The sixteen macro clock
-pins are ordinary leaves of the ``clk`` tree.
+0.25 ns.
+
+The gate copies are cut by count into equal groups of flops, and each copy
+drives one level of leaf buffers of at most 20 flops. The copies have a
+tree of their own, built after the free flops' tree, so that the tool does
+not balance them against the free flops through extra root buffers. The
+macro clock pins are taken off before the tree and hung on the nearest
+register leaf after it. Every ``clk0`` pin lies within 250 um of a leaf,
+and the four outer ``clk1`` pins, 540 to 680 um from any leaf, get a buffer
+of their own. Leaves that arrive early get a buffer ahead of them (0.21 ns
+at ss), and late gate copies move one level up the gate tree. On the
+working outline's placement this took the flops' arrivals from 2.53 to 3.13
+ns down to 2.25 to 2.77 ns (placement estimates at ss), and the hold
+buffers from 794 to 495.
 
 Power grid
 ----------

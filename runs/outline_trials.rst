@@ -6,7 +6,7 @@ Run route-c showed that the block does not route on the set outline of
 cause and then for an outline that routes. Each took the netlist of run
 route-c through floorplan, grid, placement with the scan stitch, the clock
 tree with hold repair and ten rounds of global route, with the flow of
-``3ef208c`` and the changes named in the table, on four threads in about
+``1977ff5`` and the changes named in the table, on four threads in about
 15 minutes. Figures are the global route's own, against the derated met1 to
 met4 tracks; a trial marked (m) used the measured adjustments below, so its
 percentages are against more tracks than the others'.

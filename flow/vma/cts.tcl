@@ -5,115 +5,291 @@ open_stage 4_place 1
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# points {item x y} cut into equal groups, each cut across the longer side
+proc split_points {points groups} {
+    if {$groups <= 1 || [llength $points] <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set first [expr {$groups / 2}]
+    set cut [expr {round([llength $points] * double($first) / $groups)}]
+    return [concat [split_points [lrange $points 0 [expr {$cut - 1}]] $first] \
+                [split_points [lrange $points $cut end] [expr {$groups - $first}]]]
+}
+
+proc centre {points} {
+    set x [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]
+    set y [tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]]
+    return [list [expr {int($x / [llength $points])}] [expr {int($y / [llength $points])}]]
+}
+
+proc load_points {net} {
+    set points {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [$term getAvgXY] found x y
+        lappend points [list $term [to_um $x] [to_um $y]]
+    }
+    return $points
+}
+
+proc move_loads {points net} {
+    foreach point $points {
+        set term [lindex $point 0]
+        $term disconnect
+        $term connect $net
+    }
+}
+
 # clock gate copies
 # Each row slot's clock gate feeds 425 flops along the street, so its branch ran about
 # 950 um a sink and arrived late against the free branches (run route-b). Each gate is
-# copied for every group of about clock_gate_sinks flops, grouped by position, and each
-# copy stands at its group's centre.
+# copied for every group of about clock_gate_sinks flops, cut into equal groups by
+# position, and each copy stands at its group's centre.
 set block [ord::get_db_block]
-foreach gate [$block getInsts] {
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+foreach gate $gates {
     set master [$gate getMaster]
-    if {![string match *__sdlclkp_* [$master getName]]} continue
-    set output [$gate findITerm GCLK]
-    set gated_net [$output getNet]
-    set points {}
-    foreach term [$gated_net getITerms] {
-        if {$term eq $output} continue
-        lassign [$term getAvgXY] found x y
-        lappend points [list $term $x $y]
-    }
-    set groups [expr {max(1, round([llength $points] / double($clock_gate_sinks)))}]
-    if {$groups < 2} continue
-
-    # groups by k-means, started from equal slices along x
-    set points [lsort -integer -index 1 $points]
-    set count [llength $points]
-    set centres {}
-    for {set group 0} {$group < $groups} {incr group} {
-        set slice [lrange $points [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
-        set x [tcl::mathop::+ {*}[lmap point $slice {lindex $point 1}]]
-        set y [tcl::mathop::+ {*}[lmap point $slice {lindex $point 2}]]
-        lappend centres [list [expr {$x / [llength $slice]}] [expr {$y / [llength $slice]}]]
-    }
-    for {set round 0} {$round < 10} {incr round} {
-        set members [lrepeat $groups {}]
-        foreach point $points {
-            lassign $point term x y
-            set best 0
-            set best_distance inf
-            for {set group 0} {$group < $groups} {incr group} {
-                lassign [lindex $centres $group] cx cy
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$distance < $best_distance} {
-                    set best $group
-                    set best_distance $distance
-                }
-            }
-            lset members $best [concat [lindex $members $best] [list $point]]
-        }
-        for {set group 0} {$group < $groups} {incr group} {
-            set member_points [lindex $members $group]
-            if {[llength $member_points] == 0} continue
-            set x [tcl::mathop::+ {*}[lmap point $member_points {lindex $point 1}]]
-            set y [tcl::mathop::+ {*}[lmap point $member_points {lindex $point 2}]]
-            lset centres $group [list [expr {$x / [llength $member_points]}] [expr {$y / [llength $member_points]}]]
-        }
-    }
-
-    # the original gate keeps the first group, and each copy takes its inputs' nets
-    for {set group 0} {$group < $groups} {incr group} {
-        set member_points [lindex $members $group]
-        if {[llength $member_points] == 0} continue
-        lassign [lindex $centres $group] cx cy
-        if {$group == 0} {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points [load_points $gated_net]
+    set index 0
+    foreach members [split_points $points [expr {max(1, round([llength $points] / double($clock_gate_sinks)))}]] {
+        if {$index == 0} {
             set cell $gate
         } else {
-            set cell [odb::dbInst_create $block $master "[$gate getName]_copy$group"]
+            set cell [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
             foreach pin {CLK GATE SCE} {
                 [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block "[$gated_net getName]_copy$group"]
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
             $net setSigType CLOCK
             [$cell findITerm GCLK] connect $net
-            foreach point $member_points {
-                set term [lindex $point 0]
-                $term disconnect
-                $term connect $net
-            }
+            move_loads $members $net
+            lappend gates $cell
         }
-        $cell setLocation [expr {int($cx)}] [expr {int($cy)}]
+        lassign [centre $members] x y
+        $cell setLocation [um $x] [um $y]
         $cell setPlacementStatus PLACED
+        incr index
+    }
+}
+
+# gated leaves
+# Each copy drives its own leaf buffers, one level, so that a gated flop sees the gate in
+# place of the free branches' last buffer level. The tree builder would put a root buffer
+# and a leaf level below every gate, 0.3 ns more than the free branches. A slot's flops lie
+# among those of the other slots, so its leaves are cut by count alone: a 60 um limit cut
+# them into groups of five, and the gates were then 1.3 ns late.
+set leaf_buffer [[ord::get_db] findMaster $clock_root_buffer]
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set index 0
+    set points [load_points $gated_net]
+    foreach members [split_points $points [expr {int(ceil([llength $points] / double($clock_cluster_size)))}]] {
+        set buffer [odb::dbInst_create $block $leaf_buffer "[$gate getName]_leaf$index"]
+        set net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm X] connect $net
+        move_loads $members $net
+        lassign [centre $members] x y
+        $buffer setLocation [um $x] [um $y]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+
+# gates on a tree of their own
+# The gates' CLK pins move to a net of their own, so that the tree builder gives them a
+# tree of even depth instead of treating them as macros beside the registers. Its temporary
+# driver is replaced by the port buffer's net once the trees stand.
+set clock_net [[$block findBTerm clk] getNet]
+set gate_driver [odb::dbInst_create $block $leaf_buffer clk_gate_driver]
+set gate_net [odb::dbNet_create $block clk_gates]
+$gate_net setSigType CLOCK
+[$gate_driver findITerm X] connect $gate_net
+set points {}
+foreach gate $gates {
+    set term [$gate findITerm CLK]
+    lassign [$term getAvgXY] found x y
+    lappend points [list $term [to_um $x] [to_um $y]]
+}
+move_loads $points $gate_net
+lassign [centre $points] x y
+$gate_driver setLocation [um $x] [um $y]
+$gate_driver setPlacementStatus PLACED
+
+# macro clock pins wait for the register tree
+set macro_pins {}
+foreach term [$clock_net getITerms] {
+    if {[[[$term getInst] getMaster] getName] eq $macro_cell} {
+        lappend macro_pins $term
+        $term disconnect
     }
 }
 detailed_placement
 
 # clock trees
-# both trees take every flop, the twelve queue clock gates and, for clk, the sixteen macro
-# clock pins; sinks are clustered so that each leaf buffer drives a small local group
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -clk_nets "clk [$gate_net getName] ring_clk" \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
-    -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load -obstruction_aware
-set_propagated_clock [all_clocks]
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # The tree's root stands at the centre of its sinks, far from the clk pin at the north
 # edge, and the port's driver saw 370 fF and a 2.8 ns slew (run route-a). A root-sized
-# buffer beside the pin now drives that wire, which adds the same delay to every sink.
-# repair_clock_nets would buffer every long net of the tree: with a 300 um limit it
-# inserted 251 buffers, and the arrivals spread from 1.37 to 7.00 ns.
-set block [ord::get_db_block]
+# buffer beside the pin now drives that wire, and the gate tree's root joins it there.
 set clock_pin [[$block findBTerm clk] getBBox]
 set clock_pin_x [to_um [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
 set clock_pin_y [to_um [expr {[[$block getCoreArea] yMax] - [um 10]}]]
 insert_buffer -net [get_nets clk] -buffer_cell $clock_root_buffer \
     -location [list $clock_pin_x $clock_pin_y] -buffer_name clk_port_buffer -net_name clk_port_wire
+set port_buffer [[lindex [$clock_net getITerms] 0] getInst]
+set port_wire [[$port_buffer findITerm X] getNet]
+foreach term [$gate_net getITerms] {
+    if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $port_wire
+    }
+}
+odb::dbInst_destroy $gate_driver
+odb::dbNet_destroy $gate_net
 
 # the port budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_constraints 1
 set_propagated_clock [all_clocks]
 set_layer_estimates
+
+# every buffer of the tree on net that drives clock pins, as {buffer mean_arrival pins},
+# with pins empty where the buffer drives nothing else
+proc leaf_arrivals {net} {
+    estimate_parasitics -placement
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set arrivals {}
+        set pins {}
+        set branches 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *__clkbuf_* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+                incr branches
+            } elseif {[string match *__sdlclkp_* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+                incr branches
+            } else {
+                lappend arrivals [get_property [get_pins [$term getName]] arrival_max_rise]
+                lappend pins $term
+            }
+        }
+        if {[llength $arrivals]} {
+            set driver [[$net getFirstOutput] getInst]
+            lappend leaves [list $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+                                [expr {$branches ? $pins : {}}]]
+        }
+    }
+    return $leaves
+}
+
+# macro clock pins on register leaves
+# A pin's wire delays the leaf that takes it, so each pin goes to the earliest leaf within
+# clock_macro_reach. The outer clk1 pins lie 540 to 680 um from every leaf, and on a leaf
+# net they saw 0.46 ns of slew, so such a pin gets a buffer of its own beside it, fed
+# from the net that feeds the nearest leaf.
+set leaves [leaf_arrivals $port_wire]
+foreach term $macro_pins {
+    lassign [$term getAvgXY] found x y
+    set candidates {}
+    foreach leaf $leaves {
+        lassign $leaf inst arrival
+        lassign [$inst getLocation] leaf_x leaf_y
+        lappend candidates [list $inst $arrival [to_um [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]]
+    }
+    set nearest [lindex [lsort -real -index 2 $candidates] 0]
+    if {[lindex $nearest 2] > $clock_macro_reach} {
+        set buffer [odb::dbInst_create $block $leaf_buffer "[[$term getInst] getName]_[[$term getMTerm] getName]_buffer"]
+        set net [odb::dbNet_create $block "[[$term getInst] getName]_[[$term getMTerm] getName]"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[[lindex $nearest 0] findITerm A] getNet]
+        [$buffer findITerm X] connect $net
+        $term connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        continue
+    }
+    foreach candidate [lsort -real -index 1 $candidates] {
+        if {[lindex $candidate 2] <= $clock_macro_reach} {
+            $term connect [[[lindex $candidate 0] findITerm X] getNet]
+            break
+        }
+    }
+}
+
+# late gates
+# The tree builder's branches differ by up to one buffer level, and leaves by their load,
+# so leaves are moved toward the median leaf as the tree stood. A gate whose leaf is more
+# than clock_trim_promote late moves up one level of the gate tree. Free leaves stay,
+# because moving 100 of them up overloaded the upper nets and put 640 flops 1 ns late.
+set leaves [leaf_arrivals $port_wire]
+set sorted [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+set promoted {}
+foreach leaf $leaves {
+    lassign $leaf inst arrival
+    if {$arrival - $target <= $clock_trim_promote} continue
+    set gate [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match *__sdlclkp_* [[$gate getMaster] getName]] || $gate in $promoted} continue
+    set input [$gate findITerm CLK]
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    if {$parent eq $port_buffer} continue
+    set net [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $net
+    lappend promoted $gate
+}
+puts "late gates: [llength $promoted] moved up toward [format %.3f $target] ns"
+
+# early leaves
+# A leaf more than clock_trim_insert early gets a buffer ahead of it, and clock pins on a
+# buffer that also feeds branches get a buffer of their own. Leaves are not made smaller:
+# clkbuf_8 leaves gained nothing, since their smaller input sped up their neighbours, and
+# 105 clock pins then broke the 150 ps slew limit at tt.
+for {set round 0} {$round < $clock_trim_rounds} {incr round} {
+    set inserted 0
+    foreach leaf [leaf_arrivals $port_wire] {
+        lassign $leaf inst arrival pins
+        if {$target - $arrival <= $clock_trim_insert} continue
+        set buffer [odb::dbInst_create $block $leaf_buffer "[$inst getName]_trim$round"]
+        set net [odb::dbNet_create $block "[$inst getName]_trim$round"]
+        $net setSigType CLOCK
+        if {[llength $pins]} {
+            [$buffer findITerm A] connect [[$inst findITerm X] getNet]
+            move_loads [lmap term $pins {list $term}] $net
+        } else {
+            set input [$inst findITerm A]
+            [$buffer findITerm A] connect [$input getNet]
+            move_loads [list [list $input]] $net
+        }
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr inserted
+    }
+    puts "early leaves, round $round: $inserted buffers"
+}
 estimate_parasitics -placement
 
 detailed_placement
