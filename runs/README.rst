@@ -18,6 +18,8 @@ route-a     (4)       sign-off (6)    -12.516    -7,772    -0.054   106,268     
 route-b     (4)       detailed (5)    n/a        n/a       n/a      301,298      4,705,026  606,464, 51.2%
 wires       642f461   global route    n/a        n/a       n/a      (7)          n/a        n/a
 route-c     (8)       sign-off (9)    -13.472    -8,285    -0.103   211,566      153,251    583,227, 43.1%
+trials-2    (10)      global route    n/a        n/a       n/a      (10)         n/a        n/a
+route-d     (11)      sign-off (12)   -11.304    -7,326    -0.033   14,078       50,449     575,422, 25.4%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -64,6 +66,21 @@ corners and modes, DRC the deck's count on the GDS (the router counted
 1,713,202 violations). Global-route timing of the same run was -2.220 ns
 setup at ss and +0.058 ns hold at ff.
 
+(10) Placement, clock tree and global route trials on the set outline and on
+three larger ones, in ``outline_trials.rst``; they chose the working outline
+and the route adjustments.
+
+(11) ``make signoff`` on a clean clone on the working outline of 1,879.8 x
+2,443.74 um, with the flow and RTL of ``00f6e78`` (synthesis to clock tree
+from ``1124439``, whose inputs to those stages are the same),
+``ANTENNA_ITERATIONS=0`` and ``ROUTE_END_ITERATION=1`` on 14 threads. In
+``route_third.rst``.
+
+(12) Two detailed-route iterations, then fill, the hand-off views, the GDS,
+the project's checks and the full sign-off command. Timing and DRC as in
+(9); the router counted 384,225 violations. Global-route timing of the same
+run was -0.776 ns setup at ss and +0.020 ns hold at ff.
+
 Records
 -------
 
@@ -77,6 +94,13 @@ Records
 * ``wire_trials.rst``: where the wire goes, and the trials that cut the
   placed demand on the set outline.
 * ``route_second.rst``: ``make signoff`` on the set outline.
-* ``signoff.csv``: the main figures of run route-c, written by ``signoff run
+* ``outline_trials.rst``: the attempts on the set outline and the trials
+  that chose the working outline.
+* ``wire_by_unit.rst``: wire and route overflow by unit on the set outline,
+  and the data-flow changes they point to.
+* ``eco_trial.rst``: the late change applied to the base's clock-tree
+  database and timed.
+* ``route_third.rst``: ``make signoff`` on the working outline.
+* ``signoff.csv``: the main figures of run route-d, written by ``signoff run
   signoff/vma.toml --record`` on its database and read by the sign-off
   command's ``record`` check; it is not edited by hand.
