@@ -27,7 +27,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 export RTL_FILES := $(RTL)
 
-.PHONY: all synth floorplan pdn place cts groute route final gds views check-floorplan check-macro-inputs check-reserve pin-check four-state scan-shift model bench function early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route repair final gds views check-floorplan check-macro-inputs check-reserve pin-check four-state scan-shift model bench function early ci signoff clean FORCE
 
 all: views
 
@@ -37,7 +37,8 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
-route: $(BUILD)/6_final.odb
+route: $(BUILD)/6_route.odb
+repair: $(BUILD)/6_final.odb
 final: $(BUILD)/handoff/vma.v
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/reports/views_read.txt
@@ -57,6 +58,7 @@ $(eval $(call stamp,place,$(LIB) flow/vma/place.tcl flow/vma/scan_stitch.tcl $(S
 $(eval $(call stamp,cts,$(LIB) flow/vma/cts.tcl $(SDC),clock tree))
 $(eval $(call stamp,groute,$(LIB) flow/vma/groute.tcl,placement and routing|routing))
 $(eval $(call stamp,droute,$(LIB) flow/vma/droute.tcl,placement and routing|routing))
+$(eval $(call stamp,repair,$(LIB) flow/vma/repair.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
 $(eval $(call stamp,finish,$(LIB) flow/vma/finish.tcl flow/vma/timing_model.tcl flow/vma/stream.py $(SDC),hand-off))
 
 # run-time macro views
@@ -94,9 +96,13 @@ $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(BUILD)/stamps/groute.md5
 	start=$$SECONDS; $(OPENROAD) flow/vma/groute.tcl 2>&1 | tee $(BUILD)/logs/6_groute.log; \
 	  echo "groute $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
-$(BUILD)/6_final.odb: $(BUILD)/6_groute.odb $(BUILD)/stamps/droute.md5
+$(BUILD)/6_route.odb: $(BUILD)/6_groute.odb $(BUILD)/stamps/droute.md5
 	start=$$SECONDS; $(OPENROAD) flow/vma/droute.tcl 2>&1 | tee $(BUILD)/logs/6_droute.log; \
 	  echo "droute $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
+
+$(BUILD)/6_final.odb: $(BUILD)/6_route.odb $(BUILD)/stamps/repair.md5
+	start=$$SECONDS; $(OPENROAD) flow/vma/repair.tcl 2>&1 | tee $(BUILD)/logs/6_repair.log; \
+	  echo "repair $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
 # hand-off: netlist, DEF, abstract, constraints and parasitics per corner, then GDS and one
 # Liberty view per corner

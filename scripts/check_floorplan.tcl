@@ -39,9 +39,9 @@ set plan_orientation {
 # nominal sizes, with room for the macros' snapping to the site grid across and to the
 # global-routing grid up and down (half of 6.9 um at each macro edge)
 set plan_channel {43.0 57.0}
-set plan_street {603.0 617.0}
-set plan_spine {483.1 484.1}
-set plan_margin {west {14.5 15.5} east {14.5 15.5} south {30.0 37.5} north {30.0 37.5}}
+set plan_street {883.0 897.0}
+set plan_spine {683.1 684.1}
+set plan_margin {west {14.5 15.5} east {39.5 40.5} south {35.0 44.0} north {35.0 44.0}}
 set plan_utilization 0.45
 set plan_signal_layers {met1 met4}
 set plan_grid_layer met5

@@ -17,4 +17,4 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-save_stage 6_final
+save_stage 6_route

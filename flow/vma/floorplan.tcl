@@ -107,6 +107,19 @@ foreach inst [dict values $banks] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The macro's met1 and met2 obstruction stops 0.62 um inside its edge, but its drawn met1
+# reaches the edge, so wires routed in that gap touched it in the layout (29,726 of them in
+# run route-d). Both layers are blocked over the whole macro and a little beyond.
+foreach inst [dict values $banks] {
+    set box [$inst getBBox]
+    set extension [um $macro_edge_block]
+    foreach layer {met1 met2} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {[$box xMin] - $extension}] [expr {[$box yMin] - $extension}] \
+            [expr {[$box xMax] + $extension}] [expr {[$box yMax] + $extension}]
+    }
+}
+
 # The 15 um side margins leave rows of 5 um beside the macro columns. No strap crosses them,
 # so their taps would float (PSM-0069), and no cell may stand there anyway.
 foreach row [$block getRows] {

@@ -6,6 +6,10 @@ open_stage 3_pdn 1 $slow_corner
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# One free site each side of every cell keeps pin access open. Run route-d's detailed route
+# left most of its met1 shorts where the placed cells had 20 to 48 signal pins per routing
+# cell; with the padding the 99th percentile fell from 33 to 28 pins (trial P1w).
+set_placement_padding -global -left $place_padding -right $place_padding
 
 # The late change rewires the load-commit nets, so their drivers must survive repair,
 # which would otherwise merge each net into its neighbour and lose its name.

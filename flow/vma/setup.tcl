@@ -40,10 +40,13 @@ set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
 # floorplan
 set core_inset 5.0
 set macro_halo 5.0
+set macro_edge_block 1.0
 set west_margin 15.0
-set east_margin 15.0
-set spine_width 483.6
-set street_height 610.0
+# The right column's channels open to the east margin, and their return data runs to the
+# east end of the street. At 15 um those nets crossed the macros instead (trial G1d35m).
+set east_margin 40.0
+set spine_width 683.6
+set street_height 890.0
 set channel_height 50.0
 set aspect_ratio 1.3
 set channel_max_density 30
@@ -81,14 +84,16 @@ set met5_strap {width 3.2 pitch 112.0 offset 28.0}
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set grid_layer met5
-set place_density 0.50
+# At 0.5 the logic formed one block that overflowed by itself on every outline tried
+set place_density 0.35
+set place_padding 1
 set port_buffer sky130_fd_sc_hd__buf_4
 set placement_fanout 24
-# The global router already takes the rails and cell shapes off each layer. The adjustments
-# keep room for pin access: placed cells have 23 signal pins per 6.9 um routing cell at the
-# 90th percentile (run route-c), which takes about a fifth of the met1 tracks there and a
-# sixth of met2, where about half of them leave through a via.
-set layer_adjustment {met1 0.2 met2 0.15 met3 0.05 met4 0.05}
+# The adjustments keep room for pin access. At 0.2 / 0.15 / 0.05 / 0.05 the global route of
+# run route-d left 14,078 of overflow but put 1.84 m of wire on met1, and the detailed route
+# then had 346,004 violations, 182,590 of them met1 shorts over the densest cells. These
+# values leave about half of met1 and two thirds of met2 to the cells' pins.
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set wire_rc_signal met2
 set wire_rc_clock met4
 set picture_width 380

@@ -1,0 +1,73 @@
+source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/vma/setup.tcl
+
+# the port budgets count from the built tree's mean clock arrival
+set ::clock_tree_built 1
+open_stage 6_route 1 [list $slow_corner $fast_corner]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# extracted wires at the two corners that repair works on
+define_process_corner -ext_model_index 0 wires
+foreach corner [list $slow_corner $fast_corner] {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $wire_corner $corner].calibre
+    write_spef $build_dir/repair_$corner.spef
+    read_spef -corner $corner $build_dir/repair_$corner.spef
+}
+set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]
+report_timing_summary $reports_dir/repair_before_slow.txt $slow_corner
+report_timing_summary $reports_dir/repair_before_fast.txt $fast_corner
+unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
+
+# each net's cells and their places, to find the nets that repair changes
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+set before [net_shapes]
+
+# repair on the extracted wires, with the hook nets held as in every other stage
+set hook_nets [get_nets -of_objects [get_pins -of_objects \
+    [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
+set_dont_touch $hook_nets
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+# wires of every net whose cells changed or moved are taken out and routed again
+set changed 0
+dict for {name pins} [net_shapes] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+puts "repair changed $changed nets"
+global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt
+detailed_route -output_drc $reports_dir/repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+save_stage 6_final
