@@ -559,26 +559,29 @@ the first pass's cells fill 44.9% of it. A spine of 237.8 um would give
 45.05%, because the core height moves in whole rows. This outline is fixed
 at RTL freeze, and the die-area goal of the specification holds it.
 
-The design does not route on the set outline as it stands. Its trials
-(runs/outline_trials.rst) show that the queue and crossbar logic, packed
-at the placer's density, needs more tracks than the cross around it
-holds, and that spreading it lengthens the wire as fast as it adds
-tracks. Until a change of the data flow cuts that wire, the block is built
-on the smallest of the tried outlines whose global route came near a
-clean result, with the same aspect ratio:
+The design does not route on the set outline as it stands. Three attempts
+at it, by floorplan, by routing resources and by data flow
+(runs/outline_trials.rst, runs/dataflow_trials.rst), left its global route
+far from clean. At the placer's density of 0.5 the queue and crossbar logic
+forms one block that overflows by itself wherever it stands, and at a lower
+density it needs free room round it in the cross. The block is therefore
+built on the smallest of the tried outlines whose global route came near a
+clean result, the route outline, with the same aspect ratio:
 
 ==================  ==================================  ==========
 direction           sum                                 um
 ==================  ==================================  ==========
-width               15 + 683.1 + 483.6 + 683.1 + 15     1,879.8
-height              1.3 x 1,879.8                       2,443.74
-rows and gaps       4 x 416.54 + 610 + 2 x 50           2,376.16
-top, bottom margin  (2,443.74 - 2,376.16) / 2           33.79
+width               15 + 683.1 + 683.6 + 683.1 + 40     2,104.8
+height              1.3 x 2,104.8                       2,736.24
+rows and gaps       4 x 416.54 + 890 + 2 x 50           2,656.16
+top, bottom margin  (2,736.24 - 2,656.16) / 2           40.04
 ==================  ==================================  ==========
 
-That die is 4,593,742 um2, 25% over the set outline, and the cells fill
-about a quarter of its free core instead of 45%. Both misses are listed
-as pending with the figures of the last run.
+That die is 5,759,317 um2, 1.57 times the set outline, and the cells fill
+about a sixth of its free core instead of 45%. The placer's target density
+is 0.35, and every cell is kept one site clear of its neighbours on each
+side for pin access. Both misses are listed as pending with the figures of
+the last run.
 
 Street, spine, channels and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,10 +591,10 @@ technology LEF is 0.68 um (horizontal). The 393 west pins at one pin per
 track span 393 x 0.68 = 267.24 um, and the 304 east pins span 206.72 um.
 On the set outline the street is 350 um tall, which keeps the west pins
 41.4 um clear of the inner macros on either side and leaves room for those
-macros' store-edge pin access. The working outline's street is 610 um. The west pins cannot lie beside a macro, because the macros
+macros' store-edge pin access. The route outline's street is 890 um. The west pins cannot lie beside a macro, because the macros
 block the routes behind them.
 
-On the set outline the spine is 238.6 um wide (483.6 um on the working
+On the set outline the spine is 238.6 um wide (683.6 um on the route
 outline). Its centre, 238.6 x 350 um, is the region that
 the arbiter, address selection and commit need (see Regions), and it puts
 them within 350 um of the inner macros' store pins. Its vertical
@@ -609,23 +612,22 @@ The 50 um give 73 met3 tracks and about 70 free met1 tracks over the return
 registers, and the nets use about half.
 
 On the set outline the west margin is 30 um and carries only the left
-macros' ``addr1[6:2]`` and ``csb1``. On the working outline both side
-margins are 15 um, which holds those six met3 pins of each macro with room
-to spare, and the rows that the macro halos leave in them are removed,
-because no strap reaches their taps. No cell is placed in the side margins beside the macro columns
+macros' ``addr1[6:2]`` and ``csb1``. On the route outline the west margin is 15 um, which holds those six met3
+pins of each macro with room to spare, and the rows that the macro halos
+leave in it are removed, because no strap reaches their taps. No cell is placed in the side margins beside the macro columns
 or in the top and bottom margins. A cell there sits far from the logic it
 serves, and the first placements put about a tenth of the wire into them. The east margin of the set outline is 45 um because it also carries the
 right column's 64 return bits of each channel to the east end of the
-street, with 97 met2 tracks and the free met4 tracks there. On the working
-outline those bits leave the channels through the wider spine. The 33.7 um top and
-bottom margins carry the outer rows' store-edge pins, 40 nets along each
+street, with 97 met2 tracks and the free met4 tracks there. The route outline keeps a 40 um east margin for the same reason. With 15 um
+those nets crossed the macros in the global route. The top and bottom
+margins (33.8 um on the set outline, 40 um on the route outline) carry the outer rows' store-edge pins, 40 nets along each
 macro against 49 met3 tracks.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Macro origins are the lower-left corners of their placed outlines in die
-coordinates, as ``flow/vma/floorplan.tcl`` places them on the outline above.
+coordinates, as ``flow/vma/floorplan.tcl`` places them on the route outline.
 Across, they are snapped to the site grid. Up and down, each macro's top
 edge is put 0.8 um above the nearest multiple of the 6.9 um global-routing
 cell, where the macro's edge pins route, which moves a macro by at most
@@ -637,26 +639,26 @@ cell, where the macro's edge pins route, which moves a macro by at most
 
    * - row
      - y (um)
-     - left, x = 29.9 um
-     - right, x = 951.74 um
+     - left, x = 15.18 um
+     - right, x = 1,381.84 um
      - faces the street or a channel with
    * - 4
-     - 1,730.16
+     - 2,282.16
      - R180
      - MX
      - ``dout1`` down into the upper channel, store edge up to the top margin
    * - 3
-     - 1,267.86
+     - 1,812.96
      - MY
      - R0
      - store edge down into the street, ``dout1`` up into the upper channel
    * - 2
-     - 501.96
+     - 508.86
      - R180
      - MX
      - store edge up into the street, ``dout1`` down into the lower channel
    * - 1
-     - 32.76
+     - 39.66
      - MY
      - R0
      - ``dout1`` up into the lower channel, store edge down to the bottom margin
@@ -749,11 +751,11 @@ an overflow of 301,298, and even an enlarged cross of 1,841.2 x 2,393.56 um
 (29.1%) keeps 106,268 (runs/route_first.rst). The macros block every signal
 layer over two thirds of the die, and the queue and crossbar need about
 8.5 m of wire in the cross between them. On the set outline, neither the
-floorplan nor the routing resources closed that gap
-(runs/outline_trials.rst), so the block is built on the working outline
-above at about 25%. Closing the 45% outline needs less wire in the queue
-and crossbar, which is the next step of work, and stays open in
-``signoff/pending``. ``scripts/check_floorplan.tcl`` computes the figure and
+floorplan, nor the routing resources, nor the data-flow change that was
+tried closed that gap (runs/outline_trials.rst, runs/dataflow_trials.rst),
+so the block is built on the route outline above at about a sixth. Closing
+the 45% outline needs a netlist with much less wire in the queue and
+crossbar, and stays open in ``signoff/pending``. ``scripts/check_floorplan.tcl`` computes the figure and
 checks the outline, aspect ratio, keep-outs, pin sides, macro orientations,
 scan chains and routing layers on the placed database, and ``make signoff``
 holds the routed database to 44% to 46%.
@@ -805,7 +807,7 @@ register leaf after it. Every ``clk0`` pin lies within 250 um of a leaf,
 and the four outer ``clk1`` pins, 540 to 680 um from any leaf, get a buffer
 of their own. Leaves that arrive early get a buffer ahead of them (0.21 ns
 at ss), and late gate copies move one level up the gate tree. On the
-working outline's placement this took the flops' arrivals from 2.53 to 3.13
+1,879.8 x 2,443.74 um outline's placement (run route-d) this took the flops' arrivals from 2.53 to 3.13
 ns down to 2.25 to 2.77 ns (placement estimates at ss), and the hold
 buffers from 794 to 495.
 

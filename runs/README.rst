@@ -20,6 +20,7 @@ wires       642f461   global route    n/a        n/a       n/a      (7)         
 route-c     (8)       sign-off (9)    -13.472    -8,285    -0.103   211,566      153,251    583,227, 43.1%
 trials-2    (10)      global route    n/a        n/a       n/a      (10)         n/a        n/a
 route-d     (11)      sign-off (12)   -11.304    -7,326    -0.033   14,078       50,449     575,422, 25.4%
+trials-3    (13)      global route    n/a        n/a       n/a      (13)         n/a        n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -81,6 +82,12 @@ the project's checks and the full sign-off command. Timing and DRC as in
 (9); the router counted 384,225 violations. Global-route timing of the same
 run was -0.776 ns setup at ss and +0.020 ns hold at ff.
 
+(13) Placement, clock tree and global route trials of the lane-gated queue
+(the data-flow attempt, not kept), of cell padding and density, and of
+outlines up to 2,279.8 x 2,963.74 um, in ``dataflow_trials.rst``; they
+chose the route outline of 2,104.8 x 2,736.24 um, the padding, the density
+of 0.35 and the route adjustments of ``367db3d``.
+
 Records
 -------
 
@@ -101,6 +108,8 @@ Records
 * ``eco_trial.rst``: the late change applied to the base's clock-tree
   database and timed.
 * ``route_third.rst``: ``make signoff`` on the working outline.
+* ``dataflow_trials.rst``: the data-flow attempt on the set outline, cell
+  padding, density and the trials that chose the route outline.
 * ``signoff.csv``: the main figures of run route-d, written by ``signoff run
   signoff/vma.toml --record`` on its database and read by the sign-off
   command's ``record`` check; it is not edited by hand.
