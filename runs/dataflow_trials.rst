@@ -143,4 +143,10 @@ Not checked
 
 The trials stop at global route. Timing is the global route's estimate at
 ss without repair. The lane-gate netlist (L1, P1w, P2w) was not taken
-further than these trials and is not in the repository.
+further than these trials and is not in the repository. A fresh review of the
+lane-gate change found no functional or scan fault in it, but showed a
+weakness of the testbench that applies to any row-slot gating: with one
+lane gate of the third row slot held open or shut, 14 of 64 such faults
+were caught only by ``test=random +seed=7``. A directed test that keeps
+every row slot of every hart full on all eight lanes would close it, and
+none has been written.
