@@ -71,8 +71,9 @@ P2w        placer density 0.38         5.221             18 / 28 / 45
 =========  ==========================  ================  ==========================
 
 The padding takes as much off the densest cells as a lower density does,
-for a ninth of the extra wire, and is kept. With the adjustments that a
-detailed route needs (0.6, 0.45, 0.2 and 0.15, ``signoff help closing``),
+for a ninth of the extra wire, and is kept. With the adjustments that halved
+a sky130hd block's detailed routing in the sign-off tool's notes on closing
+(0.6, 0.45, 0.2 and 0.15),
 B0w overflows by 123,637 and P1w by 142,365: the working outline's global
 route of 14,549 had rested on met1 tracks that the pins need.
 
