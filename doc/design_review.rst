@@ -4,8 +4,10 @@ Goslarite-VMA design review
 The plan was reviewed before any design work, independently of its writing
 and from the requirements and the plan alone. Each finding below was shown
 with a concrete failing case, and the plan was then fixed. Rows 16 to 19
-come from a second review of the specification and the RTL, and row 20
-from the late change's testbench. Bench runs
+come from a second review of the specification and the RTL, row 20
+from the late change's testbench, and rows 21 to 25 from a review of the
+route outline (``runs/dataflow_trials.rst``), whose figures come from trial
+G1e35 after the clock tree. Rows 21 to 25 are open. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -241,3 +243,57 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        it stays set until the withheld load is granted (specification,
        section ECO revision).
      - ``test=retry_older_load`` (ECO revision)
+   * - 21
+     - At density 0.35 the queue's lane-head and pending logic spreads out
+       of the centre. The grant loop's worst path runs about 1,400 um from a
+       queue store-lane flop through a store-winner buffer to another queue
+       flop, 12.76 ns of data path against the plan's 7.0 ns, and the
+       load-commit paths keep 0.283 ns against the late change's 2.5 ns
+       reserve (0.420 ns on the working outline).
+     - serious
+     - Open. The arbiter, address selection and the queues' lane-head and
+       pending logic are to be held in the centre region by a fence, and
+       the reserve stays pending until a run shows it.
+     - ``scripts/check_reserve.tcl``; sign-off ``slack``
+   * - 22
+     - The clock tree misses its targets on the larger outline: insertion
+       3.028 ns against 2.5 ns and skew 0.808 ns against 0.25 ns. West port
+       registers arrive at 2.32 to 2.56 ns and east ones at 2.59 to 3.03
+       ns, 375 of 704 outside the window. The trunk from ``clk`` to the
+       centre is 1,367 um, and the ``clk0`` pins of banks 0 and 2 lie 269
+       and 302 um from their leaves against 250 um.
+     - moderate
+     - Open. The port registers are to be put on one balanced subtree and
+       early free leaves delayed, and the insertion target derived again
+       for the outline with its reason.
+     - ``scripts/check_clock_tree.tcl``; sign-off ``clocks``
+   * - 23
+     - The return registers of the left column lie 230 to 320 um from their
+       ``dout1`` pins against the plan's 150 um, so ``dout1`` of bank 2
+       carries 27.3 fF against its 27.56 fF limit after placement, and 53
+       of 128 left-column ``dout1`` nets were over it on run route-d's
+       extracted (shorted) wires.
+     - moderate
+     - Open. Each return register is to be placed at its ``dout1`` pin by
+       query after global placement, and the floorplan check is to hold
+       the distance.
+     - sign-off ``electrical``
+   * - 24
+     - The one-site padding of the placement is lost in the clock-tree
+       stage's legalization: 922 abutting cell pairs after the tree
+       against none after placement.
+     - minor
+     - The repair stage sets the padding again (``aef8ee2``). The clock-tree
+       and antenna legalizations do not yet.
+     - abutment count on the routed database (not yet written)
+   * - 25
+     - Figures derived for the set outline were left in the specification:
+       the grid's drop over 1,641 um, ``clk1`` pins 540 to 680 um from any
+       leaf (13 to 99 um on the route outline), the north outputs about
+       2,000 um from their registers (about 2,600 um) and cycle 5 wires up
+       to about 1,200 um (about 2,400 um).
+     - minor
+     - The drop is recomputed for the route outline (3.3 mV, J = 5.9 nA/um2,
+       L = 2,104.8 um, against 54 mV). The other figures are marked as the
+       set outline's.
+     - sign-off ``ir``

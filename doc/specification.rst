@@ -804,8 +804,8 @@ tree of their own, built after the free flops' tree, so that the tool does
 not balance them against the free flops through extra root buffers. The
 macro clock pins are taken off before the tree and hung on the nearest
 register leaf after it. Every ``clk0`` pin lies within 250 um of a leaf,
-and the four outer ``clk1`` pins, 540 to 680 um from any leaf, get a buffer
-of their own. Leaves that arrive early get a buffer ahead of them (0.21 ns
+and the four outer ``clk1`` pins, which lay 540 to 680 um from any leaf on
+the set outline, get a buffer of their own. Leaves that arrive early get a buffer ahead of them (0.21 ns
 at ss), and late gate copies move one level up the gate tree. On the
 1,879.8 x 2,443.74 um outline's placement (run route-d) this took the flops' arrivals from 2.53 to 3.13
 ns down to 2.25 to 2.77 ns (placement estimates at ss), and the hold
@@ -827,7 +827,8 @@ specification's 4 mW per macro. With about 30 mW of logic (an estimate) the
 block draws about 34 mA. Fed only at the die's two side edges, a met5 strap
 of sheet resistance 0.0285 ohm/sq, width ``w`` and pitch ``p`` drops
 ``J p L^2 R / (8 w)`` at the centre, or about 3.3 mV for a current density
-``J`` of 9.7 nA/um2 over ``L`` = 1,641 um. The met1 rails between met4 straps
+``J`` of 9.7 nA/um2 over ``L`` = 1,641 um, and about as much on the route
+outline (5.9 nA/um2 over 2,104.8 um). The met1 rails between met4 straps
 add well under 1 mV. The met5 straps are the block's supply pins, and the
 real feed along them is distributed, which lowers the drop further.
 
@@ -942,7 +943,8 @@ by 10% instead of 5%.
   0.53 ns after it at the 27.6 fF limit (estimate), and the return register's
   input arrives at about 7.0 ns with its wire.
 * Cycle 5 is the return crossbar (8:1, 1.4 ns) and up to about 1,200 um from
-  the channels to the east block, about 4 ns.
+  the channels to the east block on the set outline (about 2,400 um on the
+  route outline), about 4 ns.
 * The macro's address and mask inputs allow at most 0.04 ns of
   transition. Each is driven by a strong buffer next to the pin, the SDC
   sets that transition on them, and they are listed under the macro-pin
@@ -952,7 +954,8 @@ The port budgets leave 12.5 - 5.6 - 0.375 = 6.525 ns inside the block on the
 west edge, 7.125 ns on the east edge and 5.325 ns on the north edge. The
 ingress and east registers sit next to their pins. The north outputs come
 straight from the monitor and status registers at the south end of the
-spine, about 2,000 um away, which takes about 1.6 ns of buffered wire.
+spine, about 2,000 um away (2,600 um on the route outline), which takes
+about 1.6 ns of buffered wire.
 
 Size
 ----

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/vma/setup.tcl
 open_stage 4_place 1
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -global -left $place_padding -right $place_padding
 
 # points {item x y} cut into equal groups, each cut across the longer side
 proc split_points {points groups} {

@@ -120,7 +120,7 @@ foreach inst [dict values $banks] {
     }
 }
 
-# The 15 um side margins leave rows of 5 um beside the macro columns. No strap crosses them,
+# The 15 um west margin leaves rows of 5 um beside the macro column. No strap crosses them,
 # so their taps would float (PSM-0069), and no cell may stand there anyway.
 foreach row [$block getRows] {
     set box [$row getBBox]
