@@ -7,7 +7,7 @@ with a concrete failing case, and the plan was then fixed. Rows 16 to 19
 come from a second review of the specification and the RTL, row 20
 from the late change's testbench, and rows 21 to 25 from a review of the
 route outline (``runs/dataflow_trials.rst``), whose figures come from trial
-G1e35 after the clock tree. Rows 21 to 25 are open. Bench runs
+G1e35 after the clock tree. Rows 21, 22 and 25 are open. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -274,10 +274,14 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        of 128 left-column ``dout1`` nets were over it on run route-d's
        extracted (shorted) wires.
      - moderate
-     - Open. Each return register is to be placed at its ``dout1`` pin by
-       query after global placement, and the floorplan check is to hold
-       the distance.
-     - sign-off ``electrical``
+     - After global placement each return register and the gates ahead of
+       it are moved beside its ``dout1`` pin, found by query (on the route
+       outline's placement the worst register fell from 2,337.8 um to 25.3
+       um from its pin, and the worst ``dout1`` load from 28.36 to 3.59 fF).
+       Not yet in a full run.
+     - ``scripts/check_floorplan.tcl`` (``return_registers``, 150 um;
+       ``tests/cases/move_return_register.tcl`` fails it); sign-off
+       ``electrical``
    * - 24
      - The one-site padding of the placement is lost in the clock-tree
        stage's legalization: 922 abutting cell pairs after the tree

@@ -43,6 +43,7 @@ set plan_street {883.0 897.0}
 set plan_spine {683.1 684.1}
 set plan_margin {west {14.5 15.5} east {39.5 40.5} south {35.0 44.0} north {35.0 44.0}}
 set plan_utilization 0.45
+set plan_return_reach 150.0
 set plan_signal_layers {met1 met4}
 set plan_grid_layer met5
 set plan_edges {
@@ -303,6 +304,53 @@ foreach {clock count} $scan_chains {
     }
 }
 verdict [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops scan flops on the chains"
+
+# return registers
+# every flop reached from a dout1 pin through buffers and at most three gates, measured from
+# the pin to the flop's origin
+set return_flops {}
+set return_worst 0.0
+set return_where ""
+set unreached {}
+foreach inst $macros {
+    foreach pin [$inst getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {![string match {dout1*} $name]} continue
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set nets [expr {[$pin getNet] eq "NULL" ? {} : [list [$pin getNet] 0]}]
+        set flops {}
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net level]
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set cell [$term getInst]
+                set master [$cell getMaster]
+                if {[$master findMTerm CLK] ne "NULL"} {
+                    lappend flops $cell
+                    continue
+                }
+                set next [expr {[buffer_cell $master] ? $level : $level + 1}]
+                if {$next > 3} continue
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] $next }
+                }
+            }
+        }
+        if {[llength $flops] == 0} { lappend unreached "[$inst getName]/$name" }
+        foreach flop [lsort -unique $flops] {
+            lassign [$flop getLocation] x y
+            set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            lappend return_flops $flop
+            if {$distance > $return_worst} {
+                set return_worst $distance
+                set return_where "[$inst getName]/$name to [$flop getName]"
+            }
+        }
+    }
+}
+verdict [expr {[llength $return_flops] > 0 && [llength $unreached] == 0 && $return_worst <= $plan_return_reach}] return_registers \
+    [format "%d flops on dout1 nets, worst %.1f um from %s, plan %.0f um%s" [llength $return_flops] $return_worst \
+        $return_where $plan_return_reach [expr {[llength $unreached] ? ", no flop behind [lrange $unreached 0 4]" : ""}]]
 
 # routing layers and grid
 verdict [expr {$signal_layers eq $plan_signal_layers}] routing_layers "flow signal layers $signal_layers, plan $plan_signal_layers"

@@ -49,6 +49,77 @@ set_max_fanout $placement_fanout [current_design]
 # them as cell inflation and packs the rest of the street too densely
 global_placement -timing_driven -density $place_density
 
+# return registers
+# The timing-driven placer draws each return register toward the east outputs, but dout1
+# drives only 27.56 fF, about 150 um of wire. The gates ahead of each register's D pin are
+# moved to the channel row nearest its dout1 pin and the flop to the next row, before the
+# scan chains are stitched, so the legalizer only nudges them.
+set block [ord::get_db_block]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $macro_cell} continue
+    foreach pin [$macro getITerms] {
+        if {![string match {dout1*} [[$pin getMTerm] getName]]} continue
+        lassign [$pin getAvgXY] found pin_x pin_y
+
+        set gates {}
+        set register ""
+        set net [$pin getNet]
+        while {[llength $gates] < 4} {
+            set loads {}
+            foreach term [$net getITerms] {
+                if {[$term isInputSignal]} { lappend loads [$term getInst] }
+            }
+            if {[llength $loads] != 1} {
+                error "[$net getName] has [llength $loads] loads between [$macro getName] and its return register"
+            }
+            set cell [lindex $loads 0]
+            if {[[$cell getMaster] findMTerm CLK] ne "NULL"} {
+                set register $cell
+                break
+            }
+            lappend gates $cell
+            foreach term [$cell getITerms] {
+                if {[$term isOutputSignal]} { set net [$term getNet] }
+            }
+        }
+        if {$register eq ""} { error "no return register within four cells of [$macro getName] [[$pin getMTerm] getName]" }
+
+        # Some hold loops run through an inverter on Q that also feeds the return crossbar. It
+        # moves with the register, so that one wire per bit crosses to the east instead of two.
+        foreach term [[[$register findITerm Q] getNet] getITerms] {
+            set cell [$term getInst]
+            if {![$term isInputSignal] || $cell eq $register} continue
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal]} continue
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load getInst] in $gates && $cell ni $gates} { lappend gates $cell }
+                }
+            }
+        }
+
+        set rows {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] <= $pin_x && [$box xMax] >= $pin_x} {
+                lappend rows [list [expr {abs([$box yMin] + [$box yMax] - 2 * $pin_y)}] $row]
+            }
+        }
+        set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+        foreach row [lrange $rows 0 1] cells [list $gates [list $register]] {
+            if {[llength $cells] == 0} continue
+            set site [[$row getSite] getWidth]
+            set x [expr {$pin_x - [[[lindex $cells 0] getMaster] getWidth] / 2}]
+            foreach cell $cells {
+                set x [expr {[[$row getBBox] xMin] + ($x - [[$row getBBox] xMin]) / $site * $site}]
+                $cell setLocation $x [[$row getBBox] yMin]
+                $cell setOrient [$row getOrient]
+                $cell setPlacementStatus PLACED
+                set x [expr {$x + [[$cell getMaster] getWidth] + 2 * $place_padding * $site}]
+            }
+        }
+    }
+}
+
 # scan chains, stitched in placement order before the wires are estimated, because the
 # estimate does not follow connections changed in the database
 source $::env(FLOW_DIR)/vma/scan_stitch.tcl
