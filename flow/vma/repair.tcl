@@ -42,15 +42,15 @@ proc net_shapes {} {
 set before [net_shapes]
 
 # repair on the extracted wires, with the hook nets held as in every other stage
-# Pin swaps are left out, because the swap move reconnects a held net's load and stops
-# repair with ODB-0372.
+# Pin swaps, gate clones and buffer removal are left out, because those moves reconnect a
+# held net's pins and stop repair (ODB-0372, ODB-0373 on a store winner in run route-e).
 set hook_nets [get_nets -of_objects [get_pins -of_objects \
     [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
 set_dont_touch $hook_nets
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_pin_swap
 detailed_placement
 check_placement -verbose
