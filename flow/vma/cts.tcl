@@ -274,7 +274,7 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
         lassign $leaf inst arrival pins
         if {$target - $arrival <= $clock_trim_insert} continue
         set buffer [odb::dbInst_create $block $leaf_buffer "[$inst getName]_trim$round"]
-        set net [odb::dbNet_create $block "[$inst getName]_trim$round"]
+        set net [odb::dbNet_create $block "[$inst getName]_trim${round}_net"]
         $net setSigType CLOCK
         if {[llength $pins]} {
             [$buffer findITerm A] connect [[$inst findITerm X] getNet]

@@ -69,6 +69,14 @@ puts "repair changed $changed nets"
 global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt
 detailed_route -output_drc $reports_dir/repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 
+# A net named like an instance reads back from SPEF as that instance's pin (STA-1652), so
+# such nets, which the clock tree's trim buffers of run route-e had, are renamed.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 # fill
 filler_placement $filler_cells
 global_connect
