@@ -170,14 +170,14 @@ read_constraints 1
 set_propagated_clock [all_clocks]
 set_layer_estimates
 
-# every buffer of the tree on net that drives clock pins, as {buffer mean_arrival pins},
-# with pins empty where the buffer drives nothing else
+# every buffer of the tree on net that drives clock pins, as {buffer mean_arrival pins gated},
+# with pins empty where the buffer drives nothing else, and gated set below a clock gate
 proc leaf_arrivals {net} {
     estimate_parasitics -placement
     set leaves {}
-    set nets [list $net]
+    set nets [list $net 0]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets net gated]
         set arrivals {}
         set pins {}
         set branches 0
@@ -186,10 +186,10 @@ proc leaf_arrivals {net} {
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
             if {[string match *__clkbuf_* $master]} {
-                lappend nets [[$inst findITerm X] getNet]
+                lappend nets [[$inst findITerm X] getNet] $gated
                 incr branches
             } elseif {[string match *__sdlclkp_* $master]} {
-                lappend nets [[$inst findITerm GCLK] getNet]
+                lappend nets [[$inst findITerm GCLK] getNet] 1
                 incr branches
             } else {
                 lappend arrivals [get_property [get_pins [$term getName]] arrival_max_rise]
@@ -199,7 +199,7 @@ proc leaf_arrivals {net} {
         if {[llength $arrivals]} {
             set driver [[$net getFirstOutput] getInst]
             lappend leaves [list $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-                                [expr {$branches ? $pins : {}}]]
+                                [expr {$branches ? $pins : {}}] $gated]
         }
     }
     return $leaves
@@ -210,12 +210,16 @@ proc leaf_arrivals {net} {
 # clock_macro_reach. The outer clk1 pins lie 540 to 680 um from every leaf, and on a leaf
 # net they saw 0.46 ns of slew, so such a pin gets a buffer of its own beside it, fed
 # from the net that feeds the nearest leaf.
+# A leaf below a clock gate is never a candidate, because its clock stops with the gate's
+# enable (run route-e hung bank 5's clk0 on a row slot's gated leaf, and stores to the bank
+# were lost).
 set leaves [leaf_arrivals $port_wire]
 foreach term $macro_pins {
     lassign [$term getAvgXY] found x y
     set candidates {}
     foreach leaf $leaves {
-        lassign $leaf inst arrival
+        lassign $leaf inst arrival pins gated
+        if {$gated} continue
         lassign [$inst getLocation] leaf_x leaf_y
         lappend candidates [list $inst $arrival [to_um [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]]
     }
