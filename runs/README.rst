@@ -21,6 +21,8 @@ route-c     (8)       sign-off (9)    -13.472    -8,285    -0.103   211,566     
 trials-2    (10)      global route    n/a        n/a       n/a      (10)         n/a        n/a
 route-d     (11)      sign-off (12)   -11.304    -7,326    -0.033   14,078       50,449     575,422, 25.4%
 trials-3    (13)      global route    n/a        n/a       n/a      (13)         n/a        n/a
+route-e     (14)      detailed (15)   -1.882     -173.7    +0.056   2,284        19         571,310, 16.6%
+route-e0    (14)      sign-off (16)   -13.492    -7,153    -0.262   2,284        3          571,310, 16.6%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -88,6 +90,20 @@ outlines up to 2,279.8 x 2,963.74 um, in ``dataflow_trials.rst``; they
 chose the route outline of 2,104.8 x 2,736.24 um, the padding, the density
 of 0.35 and the route adjustments of ``367db3d``.
 
+(14) ``make route`` on a clean clone on the route outline of 2,104.8 x
+2,736.24 um, with the RTL of ``4973a12`` and the flow of ``367db3d`` on 12
+threads, ``ANTENNA_ITERATIONS=0`` and ``ROUTE_END_ITERATION=20``. route-e0 is
+``make signoff`` on a copy of its routed database without the repair stage,
+with 46 clock nets renamed as ``367c4c6`` does. In ``route_fourth.rst``.
+
+(15) Twenty detailed-route iterations; timing and hold are the global
+route's (ss, ff), DRC the router's count.
+
+(16) The project's checks and the full sign-off command on route-e's routed
+database without the repair stage. Timing from its extracted parasitics at
+ss_100C_1v60 in the functional mode, hold the worst over all corners and
+modes, DRC the deck's count on the GDS.
+
 Records
 -------
 
@@ -108,6 +124,7 @@ Records
 * ``eco_trial.rst``: the late change applied to the base's clock-tree
   database and timed.
 * ``route_third.rst``: ``make signoff`` on the working outline.
+* ``route_fourth.rst``: ``make route`` and sign-off on the route outline.
 * ``dataflow_trials.rst``: the data-flow attempt on the set outline, cell
   padding, density and the trials that chose the route outline.
 * ``signoff.csv``: the main figures of run route-d, written by ``signoff run

@@ -11,53 +11,58 @@ register ring in their own 25 MHz clock domain.
 
 ![routed layout](runs/route_layout.png)
 
-The block has been rebuilt from a clean checkout to GDS, and the sign-off
-command and the project's own checks have run on that database (run
-route-d, `make signoff`). It is **not signed off**. It does not route on
-its set outline for 45% utilization, and the data-flow change that would let
-it has not been made. It is built on a working outline of 1,879.8 x 2,443.74 um,
-25% more die area at 25.4% utilization, where the global route is down to
-an overflow of 14,078 but two detailed-route iterations still leave
-384,225 violations, so the slack, clock, electrical, antenna, routing, DRC
-and LVS checks fail. Every miss stands in `signoff/pending`. The late
-change has a patch, a testbench and a script; its timing trial misses by
-4.3 ns, and no late-change layout exists yet. The picture shows run route-d.
+The block has been rebuilt from a clean checkout to GDS and routed nearly
+clean, and the sign-off command and the project's own checks have run on
+that database (run route-e0). It is **not signed off**. The set outline for
+45% utilization did not route after three attempts (floorplan, routing
+resources, data flow), so the block is built on a route outline of
+2,104.8 x 2,736.24 um (1.57 times the set die area, 16.6% utilization).
+There the global route overflows by 2,284 and the detailed route converges
+to 19 violations, all at one macro corner, with 3 DRC and 4 LVS faults
+there. Sign-off fails on function (a clock-tree step hung bank 5's store
+clock on a gated leaf; fixed in the flow, not yet rebuilt), on timing
+(-13.492 ns at ss on the extracted wires, because the repair stage on the
+routed wires did not run in this sign-off), clocks, antennas and the
+utilization and die-area targets. Every miss stands in `signoff/pending`.
+The late change has a patch, a testbench and a script; its timing trial
+misses by 4.3 ns, and no late-change layout exists yet. The picture shows
+run route-e0.
 
 ## Targets and measured results
 
-Figures name their run (`runs/README.rst`). Run route-d is `make signoff`
-on a clean clone on the working outline, with the flow and RTL of commit
-`00f6e78` (`runs/route_third.rst`); its layout has shorts, so its timing,
-electrical and layout figures are a survey of the misses. Run route-c is
-the same on the set outline (`runs/route_second.rst`), and the trials on
-both outlines are in `runs/outline_trials.rst`. Bench, coverage and mutant
-figures come from the sign-off run of route-d.
+Figures name their run (`runs/README.rst`). Run route-e is `make route` on
+a clean clone on the route outline with the RTL of `4973a12` and the flow of
+`367db3d`, and route-e0 is `make signoff` on its routed database without the
+repair stage (`runs/route_fourth.rst`). Run route-d is the same on the
+1,879.8 x 2,443.74 um outline (`runs/route_third.rst`). Bench, coverage and
+mutant figures come from the sign-off run of route-e0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off, extracted from a route with shorts: func -11.304 ns WNS, -7,326 ns TNS (tt +0.919, ff +3.537); shift +7.266 ns. Global route: -0.776 ns, TNS -71.6 ns | route-d |
-| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off: +0.162 ns at ss, +0.006 at tt, -0.033 at ff (6 endpoints), both modes | route-d |
-| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-d |
-| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-d |
-| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | after the tree, estimates at ss: flops 2.53 to 3.13 ns (2.25 to 2.77 ns with the tree of `4b18676`, not yet in a full run). Sign-off, shorted route: mean arrival 4.12 ns, port skew 0.655 ns, slew 318 ps (missed) | route-d |
+| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires without the repair stage: func -13.492 ns WNS, TNS -7,153 ns (1,269 endpoints); global route -1.882 ns, TNS -173.7 ns; the repair stage on the same wires reached -4.112 ns before its incremental route | route-e0, route-e |
+| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off: -0.262 ns at ss, -0.189 at tt, -0.116 at ff (23 to 38 endpoints), both modes | route-e0 |
+| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-e0 |
+| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-e0 |
+| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 5.291 ns, skew 1.846 ns (missed); port skew 0.587 ns on 1 of 718 port registers; 975 clock pins over 150 ps at tt (549.8 ps); ring_clk 0.926 ns, 0.122 ns (met) | route-e0 |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
-| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | 0.488 ns after the tree on the set outline; the late change's trial misses setup by 4.334 ns at ss (184 cells added, 16 swapped, 0.287%) | `runs/eco_trial.rst` |
-| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 1,879.8 x 2,443.74 um (1.300), die 4,593,742 um2 (missed) | route-d |
-| utilization, cells over core less macros | 45% | 25.4% (575,422 um2 of cells) on the working outline (missed); 43.1% on the set outline, which does not route | route-d, route-c |
-| global route | no overflow | 14,078, 47.5% of the derated tracks (missed); 211,566 on the set outline | route-d, route-c |
-| detailed route | no violation | two iterations: 384,225 router violations; sign-off routing check 32,796 markers | route-d |
-| antennas | none | 1,585 nets over the ratio (repair off) | route-d |
-| slew, capacitance | Liberty's and the SDC's | 24,695 slew and 2,645 capacitance misses at ss on the shorted route; scan ports buffered | route-d |
-| DRC, LVS | clean | DRC 50,449 violations (17 of 20 rules); LVS 687 shorts, supplies among them, and 29,726 wires touching macro edges | route-d |
-| power with the workload's activity | (reported) | 135.0 mW, 67.8 of it the macros' (estimate: typical-only macro view) | route-d |
-| layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4 in 70,422 nets), grid on met5 | route-d |
-| static IR drop | 3% per rail | 2.02 mV, 0.11% | route-d |
-| size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-d |
-| coverage | 90% of lines and branches | 100% and 100% | route-d |
-| mutants | 85% overall, 70% in control | 96.7% and 95% | route-d |
-| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-d |
+| function of the routed netlist | gate-level bench, equivalence to the RTL | 8 of 24 gate-level runs fail and equivalence fails on `memory[5]`'s `clk0`, hung on a gated clock leaf by the clock-tree stage (fixed in `53a4784`, not rebuilt) | route-e0 |
+| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-9.0 to -11.8 ns, unrepaired wires); the late change's trial misses setup by 4.334 ns at ss (184 cells added, 16 swapped, 0.287%) | route-e0, `runs/eco_trial.rst` |
+| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-e0 |
+| utilization, cells over core less macros | 45% | 16.6% (571,310 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-e0, route-c |
+| global route | no overflow | 2,284, 44.9% of the derated tracks (missed) | route-e |
+| detailed route | no violation | 19 router violations after 20 iterations; sign-off routing check 19 markers, all at bank 5's store-pin corner | route-e, route-e0 |
+| antennas | none | 2,036 nets over the ratio (repair off) | route-e0 |
+| slew, capacitance | Liberty's and the SDC's | 22,597 slew and 2,605 capacitance misses at ss without the repair stage | route-e0 |
+| DRC, LVS | clean | DRC 3 (m2.2, m3.1), LVS 4 shorts, all at bank 5's store-pin corner | route-e0 |
+| power with the workload's activity | (reported) | not measured: the workload fails on the final netlist; 135.0 mW on route-d | route-e0, route-d |
+| layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4 in 70,530 nets), grid on met5 | route-e0 |
+| static IR drop | 3% per rail | not measured in route-e0 (same cause as power); 2.02 mV, 0.11% on route-d | route-d |
+| size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-e0 |
+| coverage | 90% of lines and branches | 100% and 100% | route-e0 |
+| mutants | 85% overall, 70% in control | 96.7% and 95% | route-e0 |
+| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-e0 |
 | late change's function | withhold on a same-row load and store, retry bound | ECO bench 16 of 16 (mailbox, repeated collision, best-effort slot, budgets, latency), base bench unchanged 16 of 16 | bench of `00f6e78` |
 
 Timing rests on the macro's typical-only Liberty view and is an estimate.
@@ -70,7 +75,8 @@ candidates pass named kit buffers that the late change gates or reads on
 the routed database, with no change of function (the bench passes
 unchanged and Yosys proves the arbiter equal). A later change needs a
 reason from a report, a review finding or a failing test, named in its
-commit. The closure of the set outline needs one (see Open items).
+commit. A data-flow change of the queues (a clock gate per row slot and
+lane) was tried for the set outline and not kept (`runs/dataflow_trials.rst`).
 
 ## Documents
 
@@ -123,35 +129,44 @@ The test command is `make ci`, which `.ci/run` calls.
 
 Each open item that a check measures stands in `signoff/pending` with its figure.
 
-- The design does not route on the set outline (45%). On it, neither the
-  floorplan (margins cut to their pins, a wider spine) nor the routing
-  resources (adjustments from the measured pin access, the placer's
-  routability mode) brought the global route near a clean result
-  (`runs/outline_trials.rst`). Larger outlines leave the queue and crossbar
-  logic packed in the centre of the cross, and spreading it lengthens the
-  wire as fast as it adds tracks. The block is built on a working outline of
-  1,879.8 x 2,443.74 um (25% more die area, about 25% utilization), where the
-  global route overflows by 14,078 and the detailed route still leaves
-  hundreds of thousands of violations (run route-d). The data-flow change
-  that cuts the queue and crossbar wire has not been made;
-  `runs/wire_by_unit.rst` measures which units carry the wire and names
-  the changes to try first.
+- The design does not route on the set outline (45%). Three attempts were
+  made: floorplan and routing resources (`runs/outline_trials.rst`) and a
+  data-flow change of the queues (`runs/dataflow_trials.rst`), which added
+  wire and was not kept. At the placer's density of 0.5 the logic forms one
+  block that overflows by itself on any outline. The block is built on the
+  route outline of 2,104.8 x 2,736.24 um at density 0.35 with padded cells
+  and a 40 um east margin, the smallest tried whose global route came near
+  clean (2,284 of overflow). An outline between 4.6 and 5.76 mm2 with the
+  east margin was not tried.
+- Function of the routed netlist: the clock tree of route-e hung bank 5's
+  `clk0` on a gated leaf, so sign-off's gate-level bench, `equiv` and `rtl`
+  fail, and power and IR drop were not measured. The flow is fixed
+  (`53a4784`) and needs a rebuild from the clock tree.
+- Timing: the repair stage on the extracted routed wires
+  (`flow/vma/repair.tcl`) is new. In route-e it took setup at ss from
+  -13.492 to -4.112 ns and hold to +0.100 ns, but no sign-off has run on
+  its result yet; route-e0's sign-off is without it. The grant loop spreads
+  at density 0.35 (design review row 21) and needs its logic held at the
+  centre.
+- The last 19 router violations, 3 DRC and 4 LVS faults sit at bank 5's
+  store-pin corner. No scripted fix on the routed database has run yet.
 - The late change does not fit the base's timing: its trial on the
   clock-tree database misses setup by 4.334 ns at ss, because the granted
   rows are selected after the grant inside the loop and the compare waits
   for the whole loop (`runs/eco_trial.rst`). The loop must select or compare
   the rows before the grant. The late change's script has run only on a
   clock-tree database, and there is no late-change layout yet.
-- Timing at global route misses by 0.776 ns at ss (run route-d). A repair
-  on the global route's wires ran for over 20 minutes in its first pass and
-  was taken out; the routed database needs a repair stage.
-- The clock tree of `4b18676` (gate copies on a tree of their own, macro
-  pins on register leaves) took the flops' arrivals on route-d's placement
-  from 2.53 to 3.13 ns down to 2.25 to 2.77 ns (placement estimates), still
-  above the 2.5 ns insertion and 0.25 ns skew of the specification. It has
-  not been through a full run.
-- Antenna repair is off: one round did not finish its incremental global
-  route in 14 minutes on the working outline.
+- The clock tree misses 2.5 ns insertion and 0.25 ns skew (5.291 ns and
+  1.846 ns in route-e0) and 150 ps clock slew on 975 pins (design review
+  row 22).
+- Antenna repair is off: one round placed 11,311 diodes and its incremental
+  global route had not ended after 25 minutes (route-e).
+- The return registers are now placed beside `dout1` (`3709195`), and the
+  padding is kept through the clock tree (`63c7f5c`); neither has been
+  through a full run.
+- The testbench catches some stuck row-slot clock gates of the third row
+  slot only in `test=random +seed=7` (found by the review of the lane-gate
+  change, `runs/dataflow_trials.rst`); no directed test covers them.
 - The cell count is well above the customer's estimate of 39,000. The
   planned size is about 64,400 cells at three rows, the bottom of the
   allowed range, with the queues and crossbars as specified
