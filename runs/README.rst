@@ -127,6 +127,7 @@ Records
 * ``route_fourth.rst``: ``make route`` and sign-off on the route outline.
 * ``dataflow_trials.rst``: the data-flow attempt on the set outline, cell
   padding, density and the trials that chose the route outline.
-* ``signoff.csv``: the main figures of run route-d, written by ``signoff run
+* ``signoff.csv``: the main figures of run route-e0, written by ``signoff run
   signoff/vma.toml --record`` on its database and read by the sign-off
-  command's ``record`` check; it is not edited by hand.
+  command's ``record`` check; it is not edited by hand. Its ``power_mw`` is
+  still route-d's, because route-e0 could not measure power.
