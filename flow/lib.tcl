@@ -19,7 +19,10 @@ proc read_constraints {{free_scan 0}} {
 }
 
 proc set_layer_estimates {} {
-    global wire_rc_signal wire_rc_clock
+    global wire_rc_signal wire_rc_clock layer_rc
+    dict for {layer values} $layer_rc {
+        set_layer_rc -layer $layer {*}$values
+    }
     set_wire_rc -signal -layer $wire_rc_signal
     set_wire_rc -clock -layer $wire_rc_clock
 }
