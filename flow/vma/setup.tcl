@@ -94,17 +94,18 @@ set placement_fanout 24
 # then had 346,004 violations, 182,590 of them met1 shorts over the densest cells. These
 # values leave about half of met1 and two thirds of met2 to the cells' pins.
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-# Wire capacitance per layer in pF/um (resistance stays the technology LEF's). Without it the
+# Wire capacitance per layer in pF/um, and resistance in kohm/um from the technology LEF's
+# sheet resistance at minimum width (set_layer_rc sets both, and a missing one reads 0). Without it the
 # estimates took the LEF's values, 0.078 fF/um on met2 and 0.086 on met3, and every repair and
 # the clock tree saw a half or less of the wire load: run route-e read -1.882 ns at global route
 # and -13.492 ns on the extracted wires, with 22,597 slew misses. The values are a least-squares
 # fit by scripts/fit_layer_rc.py of 18,922 nets' extracted capacitance at the slow corner's
 # rules on their routed length per layer (run route-e0); met5 carries no signal wire.
 set layer_rc {
-    met1 {-capacitance 2.217e-04}
-    met2 {-capacitance 1.721e-04}
-    met3 {-capacitance 2.420e-04}
-    met4 {-capacitance 1.881e-04}
+    met1 {-capacitance 2.217e-04 -resistance 8.929e-04}
+    met2 {-capacitance 1.721e-04 -resistance 8.929e-04}
+    met3 {-capacitance 2.420e-04 -resistance 1.567e-04}
+    met4 {-capacitance 1.881e-04 -resistance 1.567e-04}
 }
 set wire_rc_signal met2
 set wire_rc_clock met4
