@@ -53,8 +53,11 @@ global_placement -timing_driven -density $place_density
 # The timing-driven placer draws each return register toward the east outputs, but dout1
 # drives only 27.56 fF, about 150 um of wire. The gates ahead of each register's D pin are
 # moved to the channel row nearest its dout1 pin and the flop to the next row, before the
-# scan chains are stitched, so the legalizer only nudges them.
+# scan chains are stitched, so the legalizer only nudges them. With the fitted wire
+# capacitance the timing-driven placer buffers some of these nets toward the east, so up to
+# eight cells may stand between the pin and its register, and the buffers move with the gates.
 set block [ord::get_db_block]
+set longest_return 0
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] ne $macro_cell} continue
     foreach pin [$macro getITerms] {
@@ -64,7 +67,7 @@ foreach macro [$block getInsts] {
         set gates {}
         set register ""
         set net [$pin getNet]
-        while {[llength $gates] < 4} {
+        while {[llength $gates] < 8} {
             set loads {}
             foreach term [$net getITerms] {
                 if {[$term isInputSignal]} { lappend loads [$term getInst] }
@@ -82,7 +85,8 @@ foreach macro [$block getInsts] {
                 if {[$term isOutputSignal]} { set net [$term getNet] }
             }
         }
-        if {$register eq ""} { error "no return register within four cells of [$macro getName] [[$pin getMTerm] getName]" }
+        if {$register eq ""} { error "no return register within eight cells of [$macro getName] [[$pin getMTerm] getName]" }
+        set longest_return [expr {max($longest_return, [llength $gates])}]
 
         # Some hold loops run through an inverter on Q that also feeds the return crossbar. It
         # moves with the register, so that one wire per bit crosses to the east instead of two.
@@ -119,6 +123,8 @@ foreach macro [$block getInsts] {
         }
     }
 }
+
+puts "return registers: at most $longest_return cells between a dout1 pin and its register"
 
 # scan chains, stitched in placement order before the wires are estimated, because the
 # estimate does not follow connections changed in the database
