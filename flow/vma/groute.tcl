@@ -23,16 +23,43 @@ report_timing_summary $reports_dir/groute_timing_slow.txt $slow_corner
 report_timing_summary $reports_dir/groute_timing_fast.txt $fast_corner
 unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
 
+# repair on the global route's wires
+# With the fitted wire load the estimate after the clock tree still misses the global
+# route's detours. Repair runs inside an incremental global route, which must be allowed to
+# keep congestion: without -allow_congestion the incremental routes of runs route-a, route-b
+# and route-e (18,568 nets, antenna repair) ran for over half an hour without an end, with it
+# a repair of the same size on route-e's database took 38 s. The late change's hook nets are
+# held, and pin swaps, clones and buffer removal are left out because they reconnect held
+# nets (ODB-0372, ODB-0373).
+set hook_nets [get_nets -of_objects [get_pins -of_objects \
+    [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
+set_dont_touch $hook_nets
+global_route -start_incremental -allow_congestion
+estimate_parasitics -$groute_repair_estimate
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_pin_swap \
+    -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
+    -congestion_report_file $reports_dir/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]
+report_timing_summary $reports_dir/groute_repaired_timing_slow.txt $slow_corner
+report_timing_summary $reports_dir/groute_repaired_timing_fast.txt $fast_corner
+report_check_types -max_slew -max_capacitance -violators -scene $slow_corner \
+    > $reports_dir/groute_repaired_electrical_slow.txt
+unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
+
 # antennas
-# the macro inputs carry the gate area of the run-time LEF, so long nets into them get diodes too;
-# under heavy overflow the incremental global route behind the repair ran for over half an hour
-# without an end (runs route-a and route-b), so a run can set the iterations to 0 and skip it
-# the late change's hook nets are held against repair, and a diode on them changes no function
+# the macro inputs carry the gate area of the run-time LEF, so long nets into them get diodes
+# too; a diode on a held hook net changes no function, so the hold is lifted for the repair
 if {$antenna_iterations > 0} {
-    set hook_nets [get_nets -of_objects [get_pins -of_objects \
-        [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
     unset_dont_touch $hook_nets
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    global_route -start_incremental -allow_congestion
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin \
+        -allow_congestion
     set_dont_touch $hook_nets
     check_placement -verbose
 }

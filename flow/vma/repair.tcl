@@ -48,7 +48,7 @@ set hook_nets [get_nets -of_objects [get_pins -of_objects \
     [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
 set_dont_touch $hook_nets
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_pin_swap
@@ -66,7 +66,8 @@ dict for {name pins} [net_shapes] {
     incr changed
 }
 puts "repair changed $changed nets"
-global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
+    -congestion_report_file $reports_dir/repair_congestion.rpt
 detailed_route -output_drc $reports_dir/repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 
 # A net named like an instance reads back from SPEF as that instance's pin (STA-1652), so
