@@ -25,17 +25,29 @@ unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
 
 # repair on the global route's wires
 # With the fitted wire load the estimate after the clock tree still misses the global
-# route's detours. Repair runs inside an incremental global route, which must be allowed to
-# keep congestion: without -allow_congestion the incremental routes of runs route-a, route-b
-# and route-e (18,568 nets, antenna repair) ran for over half an hour without an end, with it
-# a repair of the same size on route-e's database took 38 s. The late change's hook nets are
-# held, and pin swaps, clones and buffer removal are left out because they reconnect held
-# nets (ODB-0372, ODB-0373).
+# route's detours, so repair reads the global route's wires. They are written out and read
+# back as parasitics, as in the repair stage after detailed route: repair on the live global
+# route estimate routes every changed net again at once, and each of those routes passes
+# the whole grid while any overflow stands (repair_design made no progress in 10 minutes,
+# in FastRouteCore::run). The changed nets go through one incremental route afterwards,
+# which must be allowed to keep congestion: without -allow_congestion the incremental routes
+# of runs route-a, route-b and route-e (18,568 nets, antenna repair) ran for over half an
+# hour without an end, with it a repair of the same size on route-e's database took 38 s.
+# The late change's hook nets are held, and pin swaps, clones and buffer removal are left out
+# because they reconnect held nets (ODB-0372, ODB-0373).
 set hook_nets [get_nets -of_objects [get_pins -of_objects \
     [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
 set_dont_touch $hook_nets
+# The estimate writes one file a corner, named after the corner. Estimating for placement
+# before reading them makes that the source for the nets that repair changes, because with
+# the global route as the source each repaired net was routed again at once (on the read
+# parasitics too).
+estimate_parasitics -global_routing -spef_file $build_dir/groute.spef
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/groute_$corner.spef
+}
 global_route -start_incremental -allow_congestion
-estimate_parasitics -$groute_repair_estimate
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_pin_swap \

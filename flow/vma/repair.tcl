@@ -70,6 +70,20 @@ global_route -end_incremental -allow_congestion -congestion_iterations $route_it
     -congestion_report_file $reports_dir/repair_congestion.rpt
 detailed_route -output_drc $reports_dir/repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 
+# antennas on the routed wires
+# Nets routed again can break the antenna rule anew, so one round of repair reads the
+# detailed route's wires, and the router mends the nets that gained a diode.
+check_antennas -report_file $reports_dir/repair_antennas_before.rpt
+if {$antenna_iterations > 0} {
+    unset_dont_touch $hook_nets
+    if {[repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} {
+        detailed_route -output_drc $reports_dir/repair_antenna_drc.rpt -verbose 1 \
+            -droute_end_iter $route_end_iteration
+    }
+    set_dont_touch $hook_nets
+}
+check_antennas -report_file $reports_dir/repair_antennas.rpt
+
 # A net named like an instance reads back from SPEF as that instance's pin (STA-1652), so
 # such nets, which the clock tree's trim buffers of run route-e had, are renamed.
 foreach net [$block getNets] {

@@ -142,8 +142,6 @@ set legalize_displacement {1500 300}
 # 10,931 after 10 in trial f3n (run route-d, stopped)
 set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 10}]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 30}]
-# wires that the repair after global route sees: global_routing or placement
-set groute_repair_estimate [expr {[info exists ::env(GROUTE_REPAIR_ESTIMATE)] ? $::env(GROUTE_REPAIR_ESTIMATE) : "global_routing"}]
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
 set antenna_margin 30
