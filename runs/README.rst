@@ -23,6 +23,7 @@ route-d     (11)      sign-off (12)   -11.304    -7,326    -0.033   14,078      
 trials-3    (13)      global route    n/a        n/a       n/a      (13)         n/a        n/a
 route-e     (14)      detailed (15)   -1.882     -173.7    +0.056   2,284        19         571,310, 16.6%
 route-e0    (14)      sign-off (16)   -13.492    -7,153    -0.262   2,284        3          571,310, 16.6%
+route-f     (17)      global rt (18)  -3.246     -1,527    +0.043   3,722        1,041      n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -127,6 +128,8 @@ Records
 * ``route_fourth.rst``: ``make route`` and sign-off on the route outline.
 * ``dataflow_trials.rst``: the data-flow attempt on the set outline, cell
   padding, density and the trials that chose the route outline.
+* ``route_fifth.rst``: the fitted wire load, repair at global route, and a
+  detailed route that ended at its 12th iteration.
 * ``signoff.csv``: the main figures of run route-e0, written by ``signoff run
   signoff/vma.toml --record`` on its database and read by the sign-off
   command's ``record`` check; it is not edited by hand. Its ``power_mw`` is

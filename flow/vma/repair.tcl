@@ -71,17 +71,20 @@ global_route -end_incremental -allow_congestion -congestion_iterations $route_it
 detailed_route -output_drc $reports_dir/repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 
 # antennas on the routed wires
-# Nets routed again can break the antenna rule anew, so one round of repair reads the
-# detailed route's wires, and the router mends the nets that gained a diode.
+# Repair reads the detailed route's wires: each round puts diodes on the nets over the rule,
+# and the router mends the nets that gained one, until no net is over or the rounds run out.
+# A diode on a held hook net changes no function, so the hold is lifted for the repair.
 check_antennas -report_file $reports_dir/repair_antennas_before.rpt
-if {$antenna_iterations > 0} {
-    unset_dont_touch $hook_nets
-    if {[repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} {
-        detailed_route -output_drc $reports_dir/repair_antenna_drc.rpt -verbose 1 \
-            -droute_end_iter $route_end_iteration
+unset_dont_touch $hook_nets
+for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+    if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} {
+        break
     }
-    set_dont_touch $hook_nets
+    detailed_route -output_drc $reports_dir/repair_antenna_drc_$round.rpt -verbose 1 \
+        -droute_end_iter $route_end_iteration
+    check_antennas -report_file $reports_dir/repair_antennas_$round.rpt
 }
+set_dont_touch $hook_nets
 check_antennas -report_file $reports_dir/repair_antennas.rpt
 
 # A net named like an instance reads back from SPEF as that instance's pin (STA-1652), so
