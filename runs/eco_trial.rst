@@ -48,3 +48,21 @@ commit fan-out. Both change the loop's structure, and neither has been
 tried. The miss stays in ``signoff/pending`` (``check_reserve``).
 
 The full reports are in ``eco_trial/``.
+
+On the route outline (run route-g)
+----------------------------------
+
+The same trial on run route-g's clock-tree database (the route outline of
+2,104.8 x 2,736.24 um, flow of ``c632d31``, the fitted wire load) adds the
+same 184 cells and swaps 16, 0.268% of the base's 74,746 cells. It misses
+setup by 7.512 ns (bank 2); the base's load-commit paths keep -0.388 to
++0.065 ns before the change, so nothing is left of the 2.5 ns reserve, and
+the compare takes 5.8 to 7.2 ns on top of them. The retry marks miss by up
+to 0.810 ns; the new flops' hold is +0.344 ns at ff and the new shift links
++0.173 ns. The spread of the grant loop on the route outline at density
+0.35 lengthens every wire of the compare, so the miss is larger than on the
+set outline. Reports are in ``eco_trial_route/``.
+
+The trial needed one fix: repair had sized a load-candidate buffer from
+``buf_2`` to ``buf_4``, and the script required ``buf_2``; the candidate
+buffers are only read, so any buffer size is now taken.

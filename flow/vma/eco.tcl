@@ -35,7 +35,7 @@ proc db_name {name} {
 proc find_inst {name {master {}}} {
     set inst [[ord::get_db_block] findInst [db_name $name]]
     if {$inst eq "NULL"} { error "no instance $name in the base database" }
-    if {$master ne "" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__$master"} {
+    if {$master ne "" && ![string match "sky130_fd_sc_hd__$master" [[$inst getMaster] getName]]} {
         error "$name is a [[$inst getMaster] getName], expected $master"
     }
     return $inst
@@ -157,7 +157,9 @@ if {$mode eq "final"} {
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -start_incremental
+    # an incremental route that is not allowed to keep congestion does not end while any
+    # overflow stands (runs route-a, route-b and route-e)
+    global_route -start_incremental -allow_congestion
 }
 
 # base figures
@@ -184,8 +186,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
         set store_win($index) [pin_net $store_buffer($index) X]
     }
 }
+# the candidate buffers are only read, so repair may have sized them (a buf_4 in run route-g)
 for {set index 0} {$index < 16} {incr index} {
-    set candidate_buffer($index) [find_inst "slot_arb.candidate_point\[$index\].load_candidate_buffer" buf_2]
+    set candidate_buffer($index) [find_inst "slot_arb.candidate_point\[$index\].load_candidate_buffer" buf_*]
     set load_candidate($index) [pin_net $candidate_buffer($index) X]
 }
 for {set hart 0} {$hart < 2} {incr hart} {
@@ -547,7 +550,8 @@ if {$mode eq "trial"} {
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
+        -congestion_report_file $reports_dir/eco_congestion.rpt
     detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
     check_antennas -report_file $reports_dir/eco_antennas.rpt
 
