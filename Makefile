@@ -139,6 +139,8 @@ check-macro-inputs: $(BUILD)/2_floorplan.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_macro_inputs.tcl
 
 SIGNOFF := signoff run signoff/vma.toml -j $(THREADS)
+# RECORD=--record writes the sign-off run's figures to runs/signoff.csv
+RECORD ?=
 
 # protocol models, outside CI: rumur from Debian
 model:
@@ -188,7 +190,7 @@ signoff: views
 	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee build/checks/clock_tree.txt || status=1; \
 	NETLIST=$(BUILD)/handoff/vma.v bash scripts/four_state/run.sh 2>&1 | tee build/checks/four_state.txt || status=1; \
 	NETLIST=$(BUILD)/handoff/vma.v CHAINS=$(BUILD)/reports/scan_chains.txt bash scripts/scan_shift/run.sh 2>&1 | tee build/checks/scan_shift.txt || status=1; \
-	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(SIGNOFF) $(RECORD) --out build/signoff/full || status=1; \
 	exit $$status
 
 clean:
