@@ -24,6 +24,8 @@ trials-3    (13)      global route    n/a        n/a       n/a      (13)        
 route-e     (14)      detailed (15)   -1.882     -173.7    +0.056   2,284        19         571,310, 16.6%
 route-e0    (14)      sign-off (16)   -13.492    -7,153    -0.262   2,284        3          571,310, 16.6%
 route-f     (17)      global rt (18)  -3.246     -1,527    +0.043   3,722        1,041      n/a
+route-g     (19)      detailed (20)   -3.246     -1,527    +0.043   3,722        2,516      n/a
+route-g0    (19)      sign-off (21)   -3.523     -1,503    -0.110   3,722        (22)       634,715, 18.5%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -105,6 +107,31 @@ database without the repair stage. Timing from its extracted parasitics at
 ss_100C_1v60 in the functional mode, hold the worst over all corners and
 modes, DRC the deck's count on the GDS.
 
+(17) ``make route`` on a clean clone on the route outline, with the RTL of
+``4973a12`` and the flow of ``b9980cf`` (fitted wire load, repair on the
+global route's wires, five antenna rounds at global route); synthesis taken
+from route-e, whose inputs are unchanged. In ``route_fifth.rst``.
+
+(18) Timing and hold after the repair at global route (ss, ff); DRC is the
+router's count after 12 iterations, when the run ended with its machine.
+
+(19) ``make route`` in a checkout at ``c632d31`` on the route outline,
+every stage from the sources (8 threads to the clock tree, then 14), with
+``ROUTE_END_ITERATION=8`` after a first detailed route of 30 iterations was
+stopped in its twelfth. route-g0 is ``make signoff RECORD=--record`` on a
+copy of its routed database without the repair stage. In
+``route_sixth.rst``.
+
+(20) Eight detailed-route iterations; timing and hold are the global
+route's after its repair (ss, ff), DRC the router's count.
+
+(21) The project's checks and the full sign-off command on route-g's routed
+database without the repair stage. Timing from its extracted parasitics at
+ss_100C_1v60 in the functional mode, hold the worst over all corners and
+modes.
+
+(22) The deck's DRC had not ended when the record was written.
+
 Records
 -------
 
@@ -130,7 +157,11 @@ Records
   padding, density and the trials that chose the route outline.
 * ``route_fifth.rst``: the fitted wire load, repair at global route, and a
   detailed route that ended at its 12th iteration.
+* ``route_sixth.rst``: antennas left to the routed wires, a route of eight
+  iterations, and sign-off on it.
 * ``signoff.csv``: the main figures of run route-e0, written by ``signoff run
   signoff/vma.toml --record`` on its database and read by the sign-off
   command's ``record`` check; it is not edited by hand. Its ``power_mw`` is
-  still route-d's, because route-e0 could not measure power.
+  still route-d's, because route-e0 could not measure power. Route-g0's run
+  writes its own figures at its end (``make signoff RECORD=--record``), and
+  that run had not ended when this was written.

@@ -11,58 +11,63 @@ register ring in their own 25 MHz clock domain.
 
 ![routed layout](runs/route_layout.png)
 
-The block has been rebuilt from a clean checkout to GDS and routed nearly
-clean, and the sign-off command and the project's own checks have run on
-that database (run route-e0). It is **not signed off**. The set outline for
-45% utilization did not route after three attempts (floorplan, routing
-resources, data flow), so the block is built on a route outline of
-2,104.8 x 2,736.24 um (1.57 times the set die area, 16.6% utilization).
-There the global route overflows by 2,284 and the detailed route converges
-to 19 violations, all at one macro corner, with 3 DRC and 4 LVS faults
-there. Sign-off fails on function (a clock-tree step hung bank 5's store
-clock on a gated leaf; fixed in the flow, not yet rebuilt), on timing
-(-13.492 ns at ss on the extracted wires, because the repair stage on the
-routed wires did not run in this sign-off), clocks, antennas and the
-utilization and die-area targets. Every miss stands in `signoff/pending`.
-The late change has a patch, a testbench and a script; its timing trial
-misses by 4.3 ns, and no late-change layout exists yet. The picture shows
-run route-e0.
+The block has been rebuilt from its sources through detailed routing in
+run route-g, and the sign-off command and the project's own checks have run
+on its routed database without the repair stage (run route-g0). It is
+**not signed off**. The set outline for 45% utilization did not route after
+three attempts (floorplan, routing resources, data flow), so the block is
+built on a route outline of 2,104.8 x 2,736.24 um (1.57 times the set die
+area, 18.5% utilization). The wire load is now fitted per layer to
+extracted wires and the design is repaired on the global route's wires, so
+setup at ss on the extracted wires came from -13.492 ns (route-e0) to
+-3.523 ns, and the gate-level bench, equivalence, power and IR drop now pass
+on the routed netlist. The global route still overflows by 3,722, and the
+detailed route does not converge within a session: the first 11 of its 30
+iterations took 2 h 20 min and left 1,557 violations, so route-g0's route
+ran 8 and kept 2,516, most at two macro corners facing the spine. Sign-off
+fails on routing, LVS, antennas, setup, hold, slew, clocks and the
+utilization and die-area targets (the deck's DRC had not ended when this
+was written); every miss stands in `signoff/pending`. The late change has a
+patch, a testbench and a script; its timing trial on route-g's clock-tree
+database misses by 7.5 ns, and no late-change layout exists yet. The
+picture shows run route-g0.
 
 ## Targets and measured results
 
-Figures name their run (`runs/README.rst`). Run route-e is `make route` on
-a clean clone on the route outline with the RTL of `4973a12` and the flow of
-`367db3d`, and route-e0 is `make signoff` on its routed database without the
-repair stage (`runs/route_fourth.rst`). Run route-d is the same on the
-1,879.8 x 2,443.74 um outline (`runs/route_third.rst`). Bench, coverage and
-mutant figures come from the sign-off run of route-e0.
+Figures name their run (`runs/README.rst`). Run route-g is `make route` in
+a checkout at `c632d31` on the route outline, every stage from the
+sources, with its detailed route limited to 8 iterations
+(`ROUTE_END_ITERATION=8`); route-g0 is `make signoff` on its routed
+database without the repair stage (`runs/route_sixth.rst`). Run route-e is
+the same flow before the fitted wire load (`runs/route_fourth.rst`). Bench,
+coverage and mutant figures come from the sign-off run of route-g0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires without the repair stage: func -13.492 ns WNS, TNS -7,153 ns (1,269 endpoints); global route -1.882 ns, TNS -173.7 ns; the repair stage on the same wires reached -4.112 ns before its incremental route | route-e0, route-e |
-| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off: -0.262 ns at ss, -0.189 at tt, -0.116 at ff (23 to 38 endpoints), both modes | route-e0 |
-| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-e0 |
-| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-e0 |
-| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 5.291 ns, skew 1.846 ns (missed); port skew 0.587 ns on 1 of 718 port registers; 975 clock pins over 150 ps at tt (549.8 ps); ring_clk 0.926 ns, 0.122 ns (met) | route-e0 |
+| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires without the repair stage: func -3.523 ns WNS, TNS -1,503 ns (848 of 16,753 endpoints); global route after its repair -3.246 ns, TNS -1,527 ns | route-g0, route-g |
+| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: -0.110 ns at ss and -0.065 ns at tt (1 endpoint, a scan input), -0.050 ns at ff (141 endpoints, by 3.176 ns in all) | route-g0 |
+| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-g0 |
+| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-g0 |
+| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 5.079 ns, skew 1.445 ns (missed); port skew 0.573 ns on 1 of 720 port registers; 1,024 clock pins over 150 ps at tt (383.4 ps); ring_clk 0.867 ns, 0.124 ns (met) | route-g0 |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
-| function of the routed netlist | gate-level bench, equivalence to the RTL | 8 of 24 gate-level runs fail and equivalence fails on `memory[5]`'s `clk0`, hung on a gated clock leaf by the clock-tree stage (fixed in `53a4784`, not rebuilt) | route-e0 |
-| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-9.0 to -11.8 ns, unrepaired wires); the late change's trial misses setup by 4.334 ns at ss (184 cells added, 16 swapped, 0.287%) | route-e0, `runs/eco_trial.rst` |
-| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-e0 |
-| utilization, cells over core less macros | 45% | 16.6% (571,310 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-e0, route-c |
-| global route | no overflow | 2,284, 44.9% of the derated tracks (missed) | route-e |
-| detailed route | no violation | 19 router violations after 20 iterations; sign-off routing check 19 markers, all at bank 5's store-pin corner | route-e, route-e0 |
-| antennas | none | 2,036 nets over the ratio (repair off) | route-e0 |
-| slew, capacitance | Liberty's and the SDC's | 22,597 slew and 2,605 capacitance misses at ss without the repair stage | route-e0 |
-| DRC, LVS | clean | DRC 3 (m2.2, m3.1), LVS 4 shorts, all at bank 5's store-pin corner | route-e0 |
-| power with the workload's activity | (reported) | not measured: the workload fails on the final netlist; 135.0 mW on route-d | route-e0, route-d |
+| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-g0 |
+| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-3.523 to -1.020 ns, unrepaired wires); the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-g0, `runs/eco_trial.rst` |
+| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-g0 |
+| utilization, cells over core less macros | 45% | 18.5% (634,715 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-g0, route-c |
+| global route | no overflow | 3,722, 46.9% of the derated tracks (missed) | route-g |
+| detailed route | no violation | 2,516 router violations after 8 iterations (2,029 shorts), most at the store-pin corners of banks 5 and 6; 1,557 after 11 of 30 iterations in the stopped first route | route-g |
+| antennas | none | 2,042 nets over the ratio (repair stage not run) | route-g0 |
+| slew, capacitance | Liberty's and the SDC's | 784 slew and 112 capacitance misses at ss without the repair stage (worst 3.51 ns, 503.2 fF) | route-g0 |
+| DRC, LVS | clean | LVS: 94 shorts (one joins VPWR and VGND) and 1,222 wires touching the macros' inner met1, from the unfinished route; the deck's DRC had not ended when this was written (route-e0: DRC 3, LVS 4 shorts) | route-g0 |
+| power with the workload's activity | (reported) | 109.2 mW at tt, summed from the power check's table of instances (35.6 mW of it the macros, from their Liberty view; glitch power left out) | route-g0 |
 | layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4 in 70,530 nets), grid on met5 | route-e0 |
-| static IR drop | 3% per rail | not measured in route-e0 (same cause as power); 2.02 mV, 0.11% on route-d | route-d |
+| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV on VGND | route-g0 |
 | size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-e0 |
-| coverage | 90% of lines and branches | 100% and 100% | route-e0 |
+| coverage | 90% of lines and branches | 100% and 100% | route-g0 |
 | mutants | 85% overall, 70% in control | 96.7% and 95% | route-e0 |
-| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-e0 |
+| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-g0 |
 | late change's function | withhold on a same-row load and store, retry bound | ECO bench 16 of 16 (mailbox, repeated collision, best-effort slot, budgets, latency), base bench unchanged 16 of 16 | bench of `00f6e78` |
 
 Timing rests on the macro's typical-only Liberty view and is an estimate.
@@ -138,32 +143,35 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   and a 40 um east margin, the smallest tried whose global route came near
   clean (2,284 of overflow). An outline between 4.6 and 5.76 mm2 with the
   east margin was not tried.
-- Function of the routed netlist: the clock tree of route-e hung bank 5's
-  `clk0` on a gated leaf, so sign-off's gate-level bench, `equiv` and `rtl`
-  fail, and power and IR drop were not measured. The flow is fixed
-  (`53a4784`) and needs a rebuild from the clock tree.
-- Timing: the repair stage on the extracted routed wires
-  (`flow/vma/repair.tcl`) is new. In route-e it took setup at ss from
-  -13.492 to -4.112 ns and hold to +0.100 ns, but no sign-off has run on
-  its result yet; route-e0's sign-off is without it. The grant loop spreads
-  at density 0.35 (design review row 21) and needs its logic held at the
-  centre.
-- The last 19 router violations, 3 DRC and 4 LVS faults sit at bank 5's
-  store-pin corner. No scripted fix on the routed database has run yet.
-- The late change does not fit the base's timing: its trial on the
-  clock-tree database misses setup by 4.334 ns at ss, because the granted
-  rows are selected after the grant inside the loop and the compare waits
-  for the whole loop (`runs/eco_trial.rst`). The loop must select or compare
-  the rows before the grant. The late change's script has run only on a
-  clock-tree database, and there is no late-change layout yet.
-- The clock tree misses 2.5 ns insertion and 0.25 ns skew (5.291 ns and
-  1.846 ns in route-e0) and 150 ps clock slew on 975 pins (design review
+- Detailed routing does not converge within a session. Route-g's route
+  kept 1,557 violations after 11 of its 30 iterations (2 h 20 min, the
+  later iterations 10 to 25 minutes each), and the sign-off database was
+  routed with 8 iterations (2,516 violations). They gather at the
+  store-pin corners of banks 5 and 6, which face the spine where the grant
+  loop's congestion reaches them (`runs/route_sixth.rst`); the global route
+  overflows by 3,722. Those two corners and the centre's overflow must be
+  cut before the route can close.
+- Timing: with the fitted wire load and repair at global route, setup at
+  ss on the extracted wires is -3.523 ns (route-g0, without the repair
+  stage). The repair stage on the extracted routed wires
+  (`flow/vma/repair.tcl`) has not run to its end on a full route. The
+  worst paths run through the grant loop, which spreads at density 0.35
+  (design review row 21) and needs its logic held at the centre.
+- The late change does not fit the base's timing: its trial on route-g's
+  clock-tree database misses setup by 7.512 ns at ss (4.334 ns on the set
+  outline), because the granted rows are selected after the grant inside
+  the loop and the compare waits for the whole loop (`runs/eco_trial.rst`).
+  The loop must select or compare the rows before the grant. The late
+  change's script has run only on a clock-tree database, and there is no
+  late-change layout yet.
+- The clock tree misses 2.5 ns insertion and 0.25 ns skew (5.079 ns and
+  1.445 ns in route-g0) and 150 ps clock slew on 1,024 pins (design review
   row 22).
-- Antenna repair is off: one round placed 11,311 diodes and its incremental
-  global route had not ended after 25 minutes (route-e).
-- The return registers are now placed beside `dout1` (`3709195`), and the
-  padding is kept through the clock tree (`63c7f5c`); neither has been
-  through a full run.
+- Antennas are repaired on the routed wires in the repair stage (up to
+  three rounds), no longer at global route: route-f's five rounds there put
+  12,674 diodes on 2,636 nets, and route-g showed that its route converged
+  no faster without them. The repair stage has not run in a full pass, so
+  2,042 nets break the rule in route-g0.
 - The testbench catches some stuck row-slot clock gates of the third row
   slot only in `test=random +seed=7` (found by the review of the lane-gate
   change, `runs/dataflow_trials.rst`); no directed test covers them.
