@@ -7,7 +7,8 @@ with a concrete failing case, and the plan was then fixed. Rows 16 to 19
 come from a second review of the specification and the RTL, row 20
 from the late change's testbench, and rows 21 to 25 from a review of the
 route outline (``runs/dataflow_trials.rst``), whose figures come from trial
-G1e35 after the clock tree. Rows 21, 22 and 25 are open. Bench runs
+G1e35 after the clock tree. Row 26 comes from the records of run route-g
+(``runs/route_seventh.rst``). Rows 21, 22 and 25 are open. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -301,3 +302,19 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        L = 2,104.8 um, against 54 mV). The other figures are marked as the
        set outline's.
      - sign-off ``ir``
+   * - 26
+     - Run route-g's detailed route does not converge within a session (1,557
+       violations after 11 of 30 iterations, 2 h 20 min), and 984 of its
+       2,516 markers after 8 iterations lie in the 100 um squares beside the corners
+       where the street meets the spine beside banks 5 and 6, 237 in the
+       10 um squares at the corners themselves. Its global route overflows
+       by 950 and 486 within 150 um of those corners.
+     - serious
+     - Each of the right column's street corners gets an 80 x 80 um square
+       without cells and a 380 x 300 um region beside it filled to at most
+       25% (``corner_columns``, ``corner_keepout`` and ``corner_relief`` in
+       the flow's setup). In trial h2 the corners' overflow fell to 6 and
+       9 and the total from 3,722 to 1,843. Turning the two macros so that
+       their port-0 pins face the east margin (trial h1) cut bank 5's
+       corner by a quarter and left bank 6's as it was, and was not kept.
+     - run route-h's global and detailed route (``runs/route_seventh.rst``)

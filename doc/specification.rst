@@ -583,6 +583,19 @@ is 0.35, and every cell is kept one site clear of its neighbours on each
 side for pin access. Both misses are listed as pending with the figures of
 the last run.
 
+Where the street meets the spine beside the right macro column, the wires
+between the street and the spine's right arm turn round the corners of
+banks 5 and 6, above cells that the placer packs to its target. On run
+route-g those two corners held 950 and 486 of the global route's 3,722 of
+overflow and most of the detailed route's violations. Each of the two
+corners therefore has a square of 80 x 80 um without cells, centred on the
+corner, and beside it a region 380 um into the spine, 175 um deep on the
+spine side and 125 um into the street, that the placer may fill only to
+25%. In trial h2 (runs/route_seventh.rst) that took the overflow at the
+corners to 6 and 9 and the total to 1,843, for 4% more wire. The left
+column's corners are the same in pins, and ``corner_columns`` in the flow's
+setup names the columns that get the keep-outs.
+
 Street, spine, channels and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -142,6 +142,36 @@ dict for {name region} [floorplan_regions] {
     create_blockage -region [list [to_um $x0] [to_um $y0] [to_um $x1] [to_um $y1]]
 }
 
+# street corners
+# Where the street meets the spine beside a macro column, the wires between the street and
+# the spine's arms turn round the macro's corner over the cells placed there. At the right
+# column's two corners run route-g's global route overflowed by 950 and 486 within 150 um
+# and its detailed route left 538 and 446 of its 2,516 markers within 40 um of the corner.
+# Each listed column's corners get a square without cells, centred on the corner, and a
+# region beside it that the placer may fill only to corner_relief's density.
+lassign [dict get [floorplan_regions] centre] spine_x0 street_y0 spine_x1 street_y1
+foreach column $corner_columns {
+    if {$column eq "right"} {
+        set corner_x [to_um $spine_x1]
+        set inward -1
+    } else {
+        set corner_x [to_um $spine_x0]
+        set inward 1
+    }
+    lassign $corner_relief width spine_depth street_depth density
+    foreach {corner_y side} [list [to_um $street_y0] -1 [to_um $street_y1] 1] {
+        set xa [expr {$corner_x + $inward * ($macro_halo + $corner_keepout)}]
+        set xb [expr {$corner_x - $inward * $corner_keepout}]
+        create_blockage -region [list [expr {min($xa, $xb)}] [expr {$corner_y - $corner_keepout}] \
+            [expr {max($xa, $xb)}] [expr {$corner_y + $corner_keepout}]]
+        set xa [expr {$corner_x + $inward * $width}]
+        set ya [expr {$corner_y + $side * $spine_depth}]
+        set yb [expr {$corner_y - $side * $street_depth}]
+        create_blockage -region [list [expr {min($xa, $corner_x)}] [expr {min($ya, $yb)}] \
+            [expr {max($xa, $corner_x)}] [expr {max($ya, $yb)}]] -max_density $density
+    }
+}
+
 # pins
 proc bus_bits {port width {first 0} {count 0}} {
     if {$count == 0} { set count $width }

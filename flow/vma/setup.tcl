@@ -50,6 +50,14 @@ set street_height 890.0
 set channel_height 50.0
 set aspect_ratio 1.3
 set channel_max_density 30
+# keep-outs at the street corners (see floorplan.tcl): the columns whose corners get them, the
+# half side of the square without cells, and the relief region's width into the spine, depth
+# on the spine side, depth into the street (um) and density (percent). The relief region's
+# size covers the 100 um routing-cell bins that overflowed by 100 or more at those corners in
+# run route-g; at 25% the placer spreads the 29% to 37% that it had put there.
+set corner_columns [expr {[info exists ::env(CORNER_COLUMNS)] ? $::env(CORNER_COLUMNS) : {right}}]
+set corner_keepout 40
+set corner_relief {380 175 125 25}
 set east_end_width 160.0
 set ring_height 250.0
 set gcell_pitch 6.9

@@ -1,0 +1,120 @@
+Seventh full pass: relief at the street corners
+===============================================
+
+Route-g's detailed route (``route_sixth.rst``) did not converge within a
+session, and its violations sat in two spots of about 30 x 30 um: the
+corners where the street meets the spine beside banks 5 and 6, the right
+column's inner macros. This pass looks for the cause in route-g's reports,
+tries two remedies from them at global route (trials-4), and takes the
+better one through the flow (run ``route-h``).
+
+What route-g shows at the corners
+---------------------------------
+
+- The detailed route's markers (``route_sixth/detailed_route.txt``): 538
+  in the 100 um square at (1,300, 900) um and 446 at (1,300, 1,800), 141
+  and 96 of them in the 10 um square at the macro's corner, by layer mostly met1
+  (200 and 148) and met2 shorts, between repair buffers' nets, the banks'
+  ``store_row`` and ``load_read`` nets, the supply rails and the macro's
+  obstruction.
+- The global route's overflow in 100 um bins: 234, 203, 173 and 155 in the
+  four bins round bank 5's corner and 217 round bank 6's; within 150 um of
+  the two corners 950 and 486 of the total 3,722, four fifths of it
+  vertical (met2 1,867, met4 1,009).
+- The placed cells in 100 um bins: 29% to 37% of the area in the spine's
+  right half beside the street (the placer's target is 35%), while the
+  street east of the spine, beside the same corners, holds 10.5%.
+- The left column's corners, mirror images of these in pins and
+  orientation, had neither markers nor overflow worth a bin.
+
+So the corners take the wires that turn between the street and the spine's
+right arm round the macro, above cells packed to the placer's target.
+Two remedies follow from that: turn the two macros so that the 48 port-0
+pins (``din0``, ``wmask0``, ``addr0``, ``csb0``, ``web0``, ``clk0``) that
+gather at that corner lie at the east end instead, or keep the cells out
+of the corner and thin them beside it.
+
+Trials at global route (trials-4)
+---------------------------------
+
+Each trial ran synthesis's netlist of route-g through floorplan, placement,
+clock tree and global route on 5 threads, from a copy of the flow with the
+trial's setting; all else is route-g's.
+
+- h1: banks 5 and 6 turned about the vertical axis (R180 and MY), so their
+  port-0 end faces the east margin.
+- h2: at each of the right column's two street corners, an 80 x 80 um square
+  without cells centred on the corner, and beside it a region 380 um into
+  the spine, 175 um deep on the spine side and 125 um into the street, that
+  the placer may fill to 25%. The region's size covers the bins that
+  overflowed by 100 or more in route-g.
+- h3: h1 and h2 together.
+- h4: h2 at the left column's corners too (``CORNER_COLUMNS="left right"``),
+  since h2's overflow moved there.
+
+=========================  =========  =========  =========  =========  =========
+figure                     route-g    h1         h2         h3         h4
+=========================  =========  =========  =========  =========  =========
+legalized wire (m)         5.546      5.594      5.777      5.795      5.905
+half-perimeter (m) (1)     5.510      5.557      5.741      5.759      5.867
+setup after the tree (ns)  -0.391     -0.705     -0.555     -0.447     -0.717
+GR overflow, total         3,722      3,342      1,843      2,093      2,307
+  met1 / met2              339/1,867  375/1,578  218/783    275/822    387/739
+  met3 / met4              507/1,009  433/956    346/496    406/590    533/648
+  right corners (2)        950/486    682/483    6/9        9/7        31/225
+  left corners (2)         18/17      28/13      240/101    241/85     1/0
+GR wire (m)                9.239      9.246      9.427      9.423      9.579
+setup at GR (ns) (3)       -5.405     -6.139     -5.392     -6.144     -6.668
+setup after GR repair      -3.246     (3)        -3.447     (3)        -4.350
+=========================  =========  =========  =========  =========  =========
+
+(1) ``scripts/wire_by_source.tcl`` on the placed database. Between
+route-g and h2 no source changed by more than 0.02 m; the nand3_2 and
+queue-head nets grew most (+0.02 and +0.01 m), as the relief moved their
+cells out of the corner.
+
+(2) Overflow in the first global route's report, summed over the 100 um
+bins within 150 um of each corner: bank 5 / bank 6 on the right, bank 1 /
+bank 2 on the left.
+
+(3) On the global route's wires before its repair. h1 and h3 were stopped
+in that repair once h2's figures were in.
+
+The turned macros (h1) moved little: the port-0 nets are some 45 of the
+thousand that cross the street's edge in the spine's right half, and the
+overflow at the corners fell by a quarter at bank 5 and not at all at bank
+6. The relief (h2) took the overflow at both right corners from 950 and 486
+to 6 and 9, and the total to half, for 4% more wire; setup after the global
+route's repair came out 0.2 ns worse. With both (h3) the corners were as
+clean as with h2 alone, and the turned macros added overflow in the centre,
+so they were left out. In h2 the largest bins moved to the left column's
+corners (240 and 101 within 150 um), a quarter of what route-g had at the
+right column's. The relief at all four corners (h4) cleared the left
+corners too, but pushed the centre's logic against the spine's right edge:
+a new band of overflow formed there (180, 122 and 116 in the bins from
+1,200 to 1,600 um up), bank 6's corner rose to 225, the total to 2,307,
+and setup after repair to -4.350 ns. So the relief stands at the right
+column's corners only, as in h2, whose databases go on as run route-h.
+
+``route_seventh/congestion.png`` draws the overflow of the first five global
+routes from green (1) to red (6 or more), macros grey, by
+``scripts/congestion_map.py``.
+
+Run route-h
+-----------
+
+Route-h is h2 carried on: ``make route`` in the checkout that holds the
+relief as the flow's setting, on h2's databases. Its floorplan stage,
+rerun from the committed scripts, wrote a database identical to h2's byte
+for byte (same md5 of ``2_floorplan.odb`` and ``3_pdn.odb``), so the later
+stages stand as they ran. Placement took 761 s, the clock tree 679 s and
+the global route 1,510 s on 5 threads; the detailed route runs on 10
+threads with ``ROUTE_END_ITERATION=20``.
+
+The detailed route's violations by iteration, against route-g's:
+
+.. code-block:: text
+
+   route-h  61,938  34,930  32,980
+   route-g  68,794  40,735  39,392  15,703  7,111  4,370  3,121  2,724
+            2,516   2,369   1,557
