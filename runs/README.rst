@@ -26,6 +26,8 @@ route-e0    (14)      sign-off (16)   -13.492    -7,153    -0.262   2,284       
 route-f     (17)      global rt (18)  -3.246     -1,527    +0.043   3,722        1,041      n/a
 route-g     (19)      detailed (20)   -3.246     -1,527    +0.043   3,722        2,516      n/a
 route-g0    (19)      sign-off (21)   -3.523     -1,503    -0.110   3,722        (22)       634,715, 18.5%
+trials-4    (23)      global route    n/a        n/a       n/a      (23)         n/a        n/a
+route-h     (24)      detailed (25)   -3.447     -1,964    +0.079   1,843        48         n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -132,6 +134,18 @@ modes.
 
 (22) The deck's DRC had not ended when the record was written.
 
+(23) Global-route trials on route-g's netlist against the stalled corners:
+turned macros (h1), relief at the right column's street corners (h2), both
+(h3), relief at all four (h4); h2 was kept. In ``route_seventh.rst``.
+
+(24) ``make route`` in a checkout at ``ae13288`` on h2's databases (the
+floorplan rerun from the committed scripts is identical to h2's), placement
+to global route on 5 threads, the detailed route on 10 with
+``ROUTE_END_ITERATION=20``. In ``route_seventh.rst``.
+
+(25) 21 detailed-route iterations; timing and hold are the global route's
+after its repair (ss, ff), DRC the router's count.
+
 Records
 -------
 
@@ -159,6 +173,8 @@ Records
   detailed route that ended at its 12th iteration.
 * ``route_sixth.rst``: antennas left to the routed wires, a route of eight
   iterations, and sign-off on it.
+* ``route_seventh.rst``: the stalled corners, the trials against them, and a
+  route that converges to 48 violations.
 * ``signoff.csv``: the main figures of run route-e0, written by ``signoff run
   signoff/vma.toml --record`` on its database and read by the sign-off
   command's ``record`` check; it is not edited by hand. Its ``power_mw`` is

@@ -111,10 +111,50 @@ stages stand as they ran. Placement took 761 s, the clock tree 679 s and
 the global route 1,510 s on 5 threads; the detailed route runs on 10
 threads with ``ROUTE_END_ITERATION=20``.
 
-The detailed route's violations by iteration, against route-g's:
+The detailed route's violations by iteration, against route-g's
+(``route_seventh/detailed_route.txt``):
 
 .. code-block:: text
 
-   route-h  61,938  34,930  32,980
+   route-h  61,938  34,930  32,980  10,253  3,469  1,539  1,079  718
+            520     451     334     255     215    182    115    115
+            114     199     106     98      48
    route-g  68,794  40,735  39,392  15,703  7,111  4,370  3,121  2,724
             2,516   2,369   1,557
+
+==============  =========  ==================================================
+stage           time       result
+==============  =========  ==================================================
+placement       761 s      legalized wire 5.777 m; 5 threads
+clock tree      679 s      setup -0.555 ns (TNS -66.0 ns) at ss, hold +0.326
+                           ns at ss
+global route    1,510 s    overflow 1,843 (48.2% of the derated tracks);
+                           setup -5.392 ns at ss before repair, -3.447 ns
+                           (TNS -1,964 ns) after; hold +0.263 ns at ss and
+                           +0.079 ns at ff; 594 slew and 65 capacitance
+                           misses left at ss
+detailed route  11,043 s   21 iterations (``ROUTE_END_ITERATION=20``) on 10
+                           threads: 48 violations, all shorts (met1 2, met2
+                           12, met3 34); 7.64 m of wire, 738,294 vias; 2,065
+                           nets over an antenna rule (repaired in the repair
+                           stage)
+==============  =========  ==================================================
+
+The route converged where route-g's had stalled: below 500 violations by
+the tenth iteration, against 2,369, and the iterations stayed at 3 to 7
+minutes until the fifteenth. The last six took 10 to 25 minutes each,
+working on one spot. The 48 markers that remain are not at the relieved
+corners: 46 of them belong to two nets, ``store_data[15]`` and
+``store_data[27]`` of bank 0, whose wires cross bank 1's macro on met2 and
+met3 from its lower edge (y = 509 um) to its upper edge (y = 925 um) at x =
+443 to 528 um, shorting the macro's obstruction and supply. Their
+global-route guides already run that way: on met2 straight over bank 1,
+from the street at y = 1,040 to 1,070 um down to a cell in the channel
+below it (x = 470 to 490 um, y = 500 um), where the macro leaves no track.
+The global route is allowed to keep congestion, and these two nets are
+what it kept over a macro; the router can only shorten them there. The
+way round bank 1 leads through the 15 um west margin or the spine's left
+arm, where h2's overflow moved (240 and 101 at the left corners).
+
+The repair stage and a sign-off of the routed database without it (run
+route-h0) follow on this database.

@@ -12,29 +12,29 @@ register ring in their own 25 MHz clock domain.
 ![routed layout](runs/route_layout.png)
 
 The block has been rebuilt from its sources through detailed routing in
-run route-g, and the sign-off command and the project's own checks have run
-on its routed database without the repair stage (run route-g0). It is
-**not signed off**. The set outline for 45% utilization did not route after
+run route-h; the sign-off figures below are still those of route-g0, the
+sign-off command and the project's own checks on route-g's routed database
+without the repair stage. It is **not signed off**. The set outline for 45% utilization did not route after
 three attempts (floorplan, routing resources, data flow), so the block is
 built on a route outline of 2,104.8 x 2,736.24 um (1.57 times the set die
-area, 18.5% utilization). The wire load is now fitted per layer to
-extracted wires and the design is repaired on the global route's wires, so
-setup at ss on the extracted wires came from -13.492 ns (route-e0) to
--3.523 ns, and the gate-level bench, equivalence, power and IR drop now pass
-on the routed netlist. The global route still overflows by 3,722, and the
-detailed route does not converge within a session: the first 11 of its 30
-iterations took 2 h 20 min and left 1,557 violations, so route-g0's route
-ran 8 and kept 2,516, most at two macro corners facing the spine. Sign-off
-fails on routing, LVS, antennas, setup, hold, slew, clocks and the
-utilization and die-area targets (the deck's DRC had not ended when this
-was written); every miss stands in `signoff/pending`. The late change has a
-patch, a testbench and a script; its timing trial on route-g's clock-tree
-database misses by 7.5 ns, and no late-change layout exists yet. The
-picture shows run route-g0.
+area, about 18.5% utilization). Route-g's detailed route had stalled at two
+macro corners where the street meets the spine; route-h keeps cells out of
+those corners and thins them beside, which halved the global route's
+overflow (3,722 to 1,843) and let the detailed route converge: 48
+violations after 21 iterations (route-g: 1,557 after 11), 46 of them on two
+nets whose global route crosses a macro. Setup at ss misses by about 3.5 ns
+in the grant loop, and the clock tree, the late change's timing, the
+utilization and the die area miss their targets; every miss stands in
+`signoff/pending`. The late change has a patch, a testbench and a script;
+its timing trial on route-g's clock-tree database misses by 7.5 ns, and no
+late-change layout exists yet. The picture shows run route-g0.
 
 ## Targets and measured results
 
-Figures name their run (`runs/README.rst`). Run route-g is `make route` in
+Figures name their run (`runs/README.rst`). Run route-h is `make route` in
+a checkout at `ae13288`, placement to global route on 5 threads and the
+detailed route on 10 with `ROUTE_END_ITERATION=20`
+(`runs/route_seventh.rst`). Run route-g is `make route` in
 a checkout at `c632d31` on the route outline, every stage from the
 sources, with its detailed route limited to 8 iterations
 (`ROUTE_END_ITERATION=8`); route-g0 is `make signoff` on its routed
@@ -56,8 +56,8 @@ coverage and mutant figures come from the sign-off run of route-g0.
 | late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-3.523 to -1.020 ns, unrepaired wires); the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-g0, `runs/eco_trial.rst` |
 | outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-g0 |
 | utilization, cells over core less macros | 45% | 18.5% (634,715 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-g0, route-c |
-| global route | no overflow | 3,722, 46.9% of the derated tracks (missed) | route-g |
-| detailed route | no violation | 2,516 router violations after 8 iterations (2,029 shorts), most at the store-pin corners of banks 5 and 6; 1,557 after 11 of 30 iterations in the stopped first route | route-g |
+| global route | no overflow | 1,843, 48.2% of the derated tracks (missed); 3,722 before the street corners' relief | route-h, route-g |
+| detailed route | no violation | 48 router violations after 21 iterations (all shorts; 46 on two store-data nets of bank 0 that cross bank 1), 3 h 1 min on 10 threads; route-g kept 2,516 after 9 | route-h, route-g |
 | antennas | none | 2,042 nets over the ratio (repair stage not run) | route-g0 |
 | slew, capacitance | Liberty's and the SDC's | 784 slew and 112 capacitance misses at ss without the repair stage (worst 3.51 ns, 503.2 fF) | route-g0 |
 | DRC, LVS | clean | LVS: 94 shorts (one joins VPWR and VGND) and 1,222 wires touching the macros' inner met1, from the unfinished route; the deck's DRC had not ended when this was written (route-e0: DRC 3, LVS 4 shorts) | route-g0 |
@@ -143,14 +143,14 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   and a 40 um east margin, the smallest tried whose global route came near
   clean (2,284 of overflow). An outline between 4.6 and 5.76 mm2 with the
   east margin was not tried.
-- Detailed routing does not converge within a session. Route-g's route
-  kept 1,557 violations after 11 of its 30 iterations (2 h 20 min, the
-  later iterations 10 to 25 minutes each), and the sign-off database was
-  routed with 8 iterations (2,516 violations). They gather at the
-  store-pin corners of banks 5 and 6, which face the spine where the grant
-  loop's congestion reaches them (`runs/route_sixth.rst`); the global route
-  overflows by 3,722. Those two corners and the centre's overflow must be
-  cut before the route can close.
+- Detailed routing now converges: route-h's route kept 48 violations after
+  21 iterations, against route-g's 1,557 after 11, once the right column's
+  street corners were kept free of cells (`runs/route_seventh.rst`). The
+  last six iterations took 10 to 25 minutes each on one spot: two
+  store-data nets of bank 0 that the global route, allowed to keep
+  congestion, led straight across bank 1. Relief at the left column's
+  corners too (trial h4) moved the overflow into the centre, so it was not
+  kept; the global route still overflows by 1,843.
 - Timing: with the fitted wire load and repair at global route, setup at
   ss on the extracted wires is -3.523 ns (route-g0, without the repair
   stage). The repair stage on the extracted routed wires
