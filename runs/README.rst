@@ -28,6 +28,7 @@ route-g     (19)      detailed (20)   -3.246     -1,527    +0.043   3,722       
 route-g0    (19)      sign-off (21)   -3.523     -1,503    -0.110   3,722        (22)       634,715, 18.5%
 trials-4    (23)      global route    n/a        n/a       n/a      (23)         n/a        n/a
 route-h     (24)      detailed (25)   -3.447     -1,964    +0.079   1,843        48         n/a
+route-h0    (24)      sign-off (26)   -3.622     -1,611    -0.010   1,843        (27)       639,930, 18.6%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -145,6 +146,14 @@ to global route on 5 threads, the detailed route on 10 with
 
 (25) 21 detailed-route iterations; timing and hold are the global route's
 after its repair (ss, ff), DRC the router's count.
+
+(26) The project's checks and the full sign-off command on route-h's routed
+database without the repair stage, which stopped in its detailed route
+(DRT-1010). Timing from its extracted parasitics at ss_100C_1v60 in the
+functional mode, hold the worst over all corners and modes.
+
+(27) The sign-off routing check found 54 markers (6 shorts between nets);
+the deck's DRC and LVS had not ended when the record was written.
 
 Records
 -------

@@ -156,5 +156,76 @@ what it kept over a macro; the router can only shorten them there. The
 way round bank 1 leads through the 15 um west margin or the spine's left
 arm, where h2's overflow moved (240 and 101 at the left corners).
 
-The repair stage and a sign-off of the routed database without it (run
-route-h0) follow on this database.
+Repair stage
+------------
+
+``make repair`` (5 threads, ``ROUTE_END_ITERATION=20``) ran on route-h's
+routed database and stopped after 2,568 s, so no repaired database exists. Its repair on the extracted
+wires went through: 10 buffers and 86 resizes for 210 slew and 37
+capacitance misses, 112 buffers and 1,972 resizes for setup, and 77 hold
+buffers, which changed 5,450 nets. Those nets' wires were taken out and
+routed again by the incremental global route, and the router then stopped
+in its first iteration with DRT-1010 (``Unsupported non-orthogonal wire``)
+on 80 wires whose two ends differ in both coordinates (by 0.03 to 13 um),
+many of them from a macro pin or a port into the core, for example met3
+from (1,381.84, 1,854.63) to (1,378.62, 1,854.70) um on a net to bank 6's
+left edge. The routed database
+is also route-h0's, whose sign-off routing check lists no such wire among
+its markers. Whether the repair stage's steps make these wires or the
+router cannot read back wires that it wrote itself is not yet known, and
+the repair stage (timing, slew, hold and the antenna rounds on the routed
+wires) has therefore still not run on a full route.
+
+Sign-off of route-h0
+--------------------
+
+Route-h0 is ``make signoff RECORD=--record`` (10 threads) on a copy of
+route-h's routed database without the repair stage, as route-g0 was on
+route-g's. The hand-off views were written and each read back
+(``route_seventh/final_timing.txt``); the project's checks are in
+``route_seventh/own_checks.txt`` and the sign-off command's in
+``route_seventh/signoff_checks.txt``.
+
+=========================  ================  ================
+figure                     route-g0          route-h0
+=========================  ================  ================
+global route overflow      3,722             1,843
+router violations          2,516 (9 iter.)   48 (21 iter.)
+sign-off routing markers   2,456             54 (6 shorts)
+DRC (deck)                 not in            not in (3)
+LVS                        94 shorts         not in (3)
+func setup at ss (ns)      -3.523            -3.622
+setup TNS at ss (ns)       -1,503            -1,611 (904)
+setup at tt, ff (ns)       n/a, +3.522       +2.734, +3.647
+hold at ss, tt, ff (ns)    -0.110, -0.065,   -0.010 (1 end-
+                           -0.050            point), +0.049,
+                                             +0.059
+slew, capacitance at ss    784, 112          755, 112
+antenna nets               2,042             2,065
+clock insertion, skew (1)  5.079, 1.445      6.044, 2.317
+port skew, clock pin slew  0.573, 383.4 ps   0.615, 580.1 ps
+  at tt                    (1,024 pins)      (1,144 pins)
+gate-level bench, equiv    pass              pass
+power at tt (mW) (2)       109.2             111.4
+IR drop, VPWR              1.96 mV (0.11%)   1.96 mV (0.11%)
+utilization                18.5%             18.6%
+=========================  ================  ================
+
+(1) ``scripts/check_clock_tree.tcl`` at ss on the extracted wires.
+
+(2) Summed from the power check's table of instances, with the workload's
+activity; 35.6 mW of it is the macros' Liberty power.
+
+(3) The deck's DRC and LVS were still running when this record was
+written.
+
+The route is now nearly clean, and what sign-off finds in it is what the
+router left: the two store-data nets across bank 1 and two met1 shorts to
+VPWR. Setup at ss misses by 3.6 ns in the grant loop, as before. Hold now
+misses at one scan input by 10 ps, where route-g0 missed at 141 endpoints
+at ff. The clock tree got worse: insertion 6.044 ns and skew 2.317 ns,
+against 5.079 and 1.445 ns in route-g0, with the macros' clock pins
+earliest (bank 3's ``clk0`` at 3.76 ns, the latest flop at 6.03 ns in the
+hand-off stage's report); the tree of route-h's placement has not yet been
+looked into. The slew misses, the capacitance misses and the antennas are
+what the repair stage exists for.

@@ -12,62 +12,66 @@ register ring in their own 25 MHz clock domain.
 ![routed layout](runs/route_layout.png)
 
 The block has been rebuilt from its sources through detailed routing in
-run route-h; the sign-off figures below are still those of route-g0, the
-sign-off command and the project's own checks on route-g's routed database
-without the repair stage. It is **not signed off**. The set outline for 45% utilization did not route after
-three attempts (floorplan, routing resources, data flow), so the block is
-built on a route outline of 2,104.8 x 2,736.24 um (1.57 times the set die
-area, about 18.5% utilization). Route-g's detailed route had stalled at two
-macro corners where the street meets the spine; route-h keeps cells out of
-those corners and thins them beside, which halved the global route's
-overflow (3,722 to 1,843) and let the detailed route converge: 48
+run route-h, and the sign-off command and the project's own checks have run
+on its routed database without the repair stage (run route-h0). It is
+**not signed off**; the deck's DRC and LVS had not ended when this was
+written. The set outline for 45% utilization did not
+route after three attempts (floorplan, routing resources, data flow), so
+the block is built on a route outline of 2,104.8 x 2,736.24 um (1.57 times
+the set die area, 18.6% utilization). Route-g's detailed route had stalled
+at two macro corners where the street meets the spine; route-h keeps cells
+out of those corners and thins them beside, which halved the global
+route's overflow (3,722 to 1,843) and let the detailed route converge: 48
 violations after 21 iterations (route-g: 1,557 after 11), 46 of them on two
-nets whose global route crosses a macro. Setup at ss misses by about 3.5 ns
-in the grant loop, and the clock tree, the late change's timing, the
-utilization and the die area miss their targets; every miss stands in
-`signoff/pending`. The late change has a patch, a testbench and a script;
-its timing trial on route-g's clock-tree database misses by 7.5 ns, and no
-late-change layout exists yet. The picture shows run route-g0.
+nets whose global route crosses a macro. The repair stage stops in its
+detailed route (DRT-1010), so slew, capacitance, antennas and one hold
+path stay unrepaired. Setup at ss misses by 3.6 ns in the grant loop, and
+the clock tree, the late change's timing, the utilization and the die area
+miss their targets; every miss stands in `signoff/pending`. The late
+change has a patch, a testbench and a script; its timing trial on route-g's
+clock-tree database misses by 7.5 ns, and no late-change layout exists
+yet. The picture shows run route-h0.
 
 ## Targets and measured results
 
 Figures name their run (`runs/README.rst`). Run route-h is `make route` in
 a checkout at `ae13288`, placement to global route on 5 threads and the
-detailed route on 10 with `ROUTE_END_ITERATION=20`
+detailed route on 10 with `ROUTE_END_ITERATION=20`; route-h0 is `make
+signoff` on its routed database without the repair stage
 (`runs/route_seventh.rst`). Run route-g is `make route` in
 a checkout at `c632d31` on the route outline, every stage from the
 sources, with its detailed route limited to 8 iterations
 (`ROUTE_END_ITERATION=8`); route-g0 is `make signoff` on its routed
 database without the repair stage (`runs/route_sixth.rst`). Run route-e is
 the same flow before the fitted wire load (`runs/route_fourth.rst`). Bench,
-coverage and mutant figures come from the sign-off run of route-g0.
+coverage and mutant figures come from the sign-off run of route-h0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires without the repair stage: func -3.523 ns WNS, TNS -1,503 ns (848 of 16,753 endpoints); global route after its repair -3.246 ns, TNS -1,527 ns | route-g0, route-g |
-| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: -0.110 ns at ss and -0.065 ns at tt (1 endpoint, a scan input), -0.050 ns at ff (141 endpoints, by 3.176 ns in all) | route-g0 |
-| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-g0 |
-| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-g0 |
-| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 5.079 ns, skew 1.445 ns (missed); port skew 0.573 ns on 1 of 720 port registers; 1,024 clock pins over 150 ps at tt (383.4 ps); ring_clk 0.867 ns, 0.124 ns (met) | route-g0 |
+| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires without the repair stage: func -3.622 ns WNS, TNS -1,611 ns (904 of 16,753 endpoints), +2.734 ns at tt, +3.647 ns at ff; global route after its repair -3.447 ns, TNS -1,964 ns | route-h0, route-h |
+| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: -0.010 ns at ss (1 endpoint, a scan path), +0.049 ns at tt, +0.059 ns at ff | route-h0 |
+| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-h0 |
+| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-h0 |
+| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 6.044 ns, skew 2.317 ns at ss (missed); port skew 0.615 ns on 1 of 720 port registers; 1,144 clock pins over 150 ps at tt (580.1 ps); ring_clk 0.843 ns, 0.107 ns (met) | route-h0 |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
-| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-g0 |
-| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-3.523 to -1.020 ns, unrepaired wires); the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-g0, `runs/eco_trial.rst` |
-| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-g0 |
-| utilization, cells over core less macros | 45% | 18.5% (634,715 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-g0, route-c |
+| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-h0 |
+| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-3.622 to -0.781 ns, unrepaired wires); the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-h0, `runs/eco_trial.rst` |
+| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-h0 |
+| utilization, cells over core less macros | 45% | 18.6% (639,930 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-h0, route-c |
 | global route | no overflow | 1,843, 48.2% of the derated tracks (missed); 3,722 before the street corners' relief | route-h, route-g |
 | detailed route | no violation | 48 router violations after 21 iterations (all shorts; 46 on two store-data nets of bank 0 that cross bank 1), 3 h 1 min on 10 threads; route-g kept 2,516 after 9 | route-h, route-g |
-| antennas | none | 2,042 nets over the ratio (repair stage not run) | route-g0 |
-| slew, capacitance | Liberty's and the SDC's | 784 slew and 112 capacitance misses at ss without the repair stage (worst 3.51 ns, 503.2 fF) | route-g0 |
-| DRC, LVS | clean | LVS: 94 shorts (one joins VPWR and VGND) and 1,222 wires touching the macros' inner met1, from the unfinished route; the deck's DRC had not ended when this was written (route-e0: DRC 3, LVS 4 shorts) | route-g0 |
-| power with the workload's activity | (reported) | 109.2 mW at tt, summed from the power check's table of instances (35.6 mW of it the macros, from their Liberty view; glitch power left out) | route-g0 |
+| antennas | none | 2,065 nets over the ratio (the repair stage stops before its antenna rounds) | route-h0 |
+| slew, capacitance | Liberty's and the SDC's | 755 slew and 112 capacitance misses at ss without the repair stage (worst 2.884 ns, 492.2 fF) | route-h0 |
+| DRC, LVS | clean | sign-off routing check 54 markers (6 shorts between nets, 4 of them the two store-data nets across bank 1); the deck's DRC and LVS had not ended when this was written | route-h0 |
+| power with the workload's activity | (reported) | 111.4 mW at tt, summed from the power check's table of instances (35.6 mW of it the macros, from their Liberty view; glitch power left out) | route-h0 |
 | layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4 in 70,530 nets), grid on met5 | route-e0 |
-| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV on VGND | route-g0 |
+| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV on VGND | route-h0 |
 | size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-e0 |
-| coverage | 90% of lines and branches | 100% and 100% | route-g0 |
+| coverage | 90% of lines and branches | 100% and 100% | route-h0 |
 | mutants | 85% overall, 70% in control | 96.7% and 95% | route-e0 |
-| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-g0 |
+| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-h0 |
 | late change's function | withhold on a same-row load and store, retry bound | ECO bench 16 of 16 (mailbox, repeated collision, best-effort slot, budgets, latency), base bench unchanged 16 of 16 | bench of `00f6e78` |
 
 Timing rests on the macro's typical-only Liberty view and is an estimate.
@@ -151,12 +155,16 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   congestion, led straight across bank 1. Relief at the left column's
   corners too (trial h4) moved the overflow into the centre, so it was not
   kept; the global route still overflows by 1,843.
-- Timing: with the fitted wire load and repair at global route, setup at
-  ss on the extracted wires is -3.523 ns (route-g0, without the repair
-  stage). The repair stage on the extracted routed wires
-  (`flow/vma/repair.tcl`) has not run to its end on a full route. The
-  worst paths run through the grant loop, which spreads at density 0.35
-  (design review row 21) and needs its logic held at the centre.
+- The repair stage (`flow/vma/repair.tcl`) has still not run to its end on
+  a full route. On route-h it repaired the extracted wires (5,450 nets
+  changed), and its detailed route then stopped in the first iteration with
+  DRT-1010 on 80 wires whose ends differ in both coordinates; the cause is
+  not yet found (`runs/route_seventh.rst`). Until it runs, the slew,
+  capacitance and antenna misses and one hold path stay unrepaired.
+- Timing: setup at ss on the extracted wires is -3.622 ns (route-h0,
+  without the repair stage). The worst paths run through the grant loop,
+  which spreads at density 0.35 (design review row 21) and needs its logic
+  held at the centre.
 - The late change does not fit the base's timing: its trial on route-g's
   clock-tree database misses setup by 7.512 ns at ss (4.334 ns on the set
   outline), because the granted rows are selected after the grant inside
@@ -164,14 +172,14 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   The loop must select or compare the rows before the grant. The late
   change's script has run only on a clock-tree database, and there is no
   late-change layout yet.
-- The clock tree misses 2.5 ns insertion and 0.25 ns skew (5.079 ns and
-  1.445 ns in route-g0) and 150 ps clock slew on 1,024 pins (design review
-  row 22).
+- The clock tree misses 2.5 ns insertion and 0.25 ns skew (6.044 ns and
+  2.317 ns in route-h0, 5.079 and 1.445 ns in route-g0) and 150 ps clock
+  slew on 1,144 pins (design review row 22).
 - Antennas are repaired on the routed wires in the repair stage (up to
   three rounds), no longer at global route: route-f's five rounds there put
   12,674 diodes on 2,636 nets, and route-g showed that its route converged
   no faster without them. The repair stage has not run in a full pass, so
-  2,042 nets break the rule in route-g0.
+  2,065 nets break the rule in route-h0.
 - The testbench catches some stuck row-slot clock gates of the third row
   slot only in `test=random +seed=7` (found by the review of the lane-gate
   change, `runs/dataflow_trials.rst`); no directed test covers them.
