@@ -152,8 +152,9 @@ database without the repair stage, which stopped in its detailed route
 (DRT-1010). Timing from its extracted parasitics at ss_100C_1v60 in the
 functional mode, hold the worst over all corners and modes.
 
-(27) The sign-off routing check found 54 markers (6 shorts between nets);
-the deck's DRC and LVS had not ended when the record was written.
+(27) The sign-off routing check found 54 markers (6 shorts between nets),
+LVS one short and 926 wires touching a macro's inner met2; the deck's DRC
+had not ended when the record was written.
 
 Records
 -------

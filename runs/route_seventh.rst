@@ -193,7 +193,7 @@ global route overflow      3,722             1,843
 router violations          2,516 (9 iter.)   48 (21 iter.)
 sign-off routing markers   2,456             54 (6 shorts)
 DRC (deck)                 not in            not in (3)
-LVS                        94 shorts         not in (3)
+LVS                        94 shorts (4)     1 short (4)
 func setup at ss (ns)      -3.523            -3.622
 setup TNS at ss (ns)       -1,503            -1,611 (904)
 setup at tt, ff (ns)       n/a, +3.522       +2.734, +3.647
@@ -216,8 +216,13 @@ utilization                18.5%             18.6%
 (2) Summed from the power check's table of instances, with the workload's
 activity; 35.6 mW of it is the macros' Liberty power.
 
-(3) The deck's DRC and LVS were still running when this record was
-written.
+(3) The deck's DRC was still running when this record was written.
+
+(4) Route-h0's one short joins VPWR, VGND and net ``_008523_``, through
+that net's met1 short to VPWR at (1,168.2, 1,623.8) um; its 926 faults at
+the macros' edges are wires touching bank 1's inner met2, all on the two
+store-data nets that cross it (x = 443.21 and 528.31 um). Route-g0 had
+1,222 such faults.
 
 The route is now nearly clean, and what sign-off finds in it is what the
 router left: the two store-data nets across bank 1 and two met1 shorts to
