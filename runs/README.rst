@@ -28,7 +28,7 @@ route-g     (19)      detailed (20)   -3.246     -1,527    +0.043   3,722       
 route-g0    (19)      sign-off (21)   -3.523     -1,503    -0.110   3,722        (22)       634,715, 18.5%
 trials-4    (23)      global route    n/a        n/a       n/a      (23)         n/a        n/a
 route-h     (24)      detailed (25)   -3.447     -1,964    +0.079   1,843        48         n/a
-route-h0    (24)      sign-off (26)   -3.622     -1,611    -0.010   1,843        (27)       639,930, 18.6%
+route-h0    (24)      sign-off (26)   -3.622     -1,611    -0.010   1,843        5 (27)     639,930, 18.6%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -152,9 +152,9 @@ database without the repair stage, which stopped in its detailed route
 (DRT-1010). Timing from its extracted parasitics at ss_100C_1v60 in the
 functional mode, hold the worst over all corners and modes.
 
-(27) The sign-off routing check found 54 markers (6 shorts between nets),
-LVS one short and 926 wires touching a macro's inner met2; the deck's DRC
-had not ended when the record was written.
+(27) The deck's DRC; the sign-off routing check found 54 markers (6
+shorts between nets), LVS one short and 926 wires touching a macro's inner
+met2. Verdict SIGNOFF OPEN.
 
 Records
 -------
@@ -185,9 +185,7 @@ Records
   iterations, and sign-off on it.
 * ``route_seventh.rst``: the stalled corners, the trials against them, and a
   route that converges to 48 violations.
-* ``signoff.csv``: the main figures of run route-e0, written by ``signoff run
-  signoff/vma.toml --record`` on its database and read by the sign-off
-  command's ``record`` check; it is not edited by hand. Its ``power_mw`` is
-  still route-d's, because route-e0 could not measure power. Route-g0's run
-  writes its own figures at its end (``make signoff RECORD=--record``), and
-  that run had not ended when this was written.
+* ``signoff.csv``: the main figures of run route-h0, written by ``make
+  signoff RECORD=--record`` (``signoff run signoff/vma.toml --record``) on
+  its database and read by the sign-off command's ``record`` check; it is
+  not edited by hand.

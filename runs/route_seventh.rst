@@ -179,9 +179,11 @@ wires) has therefore still not run on a full route.
 Sign-off of route-h0
 --------------------
 
-Route-h0 is ``make signoff RECORD=--record`` (10 threads) on a copy of
-route-h's routed database without the repair stage, as route-g0 was on
-route-g's. The hand-off views were written and each read back
+Route-h0 is ``make signoff RECORD=--record`` (10 threads, 4,320 s) on a
+copy of route-h's routed database without the repair stage, as route-g0 was
+on route-g's. The verdict is SIGNOFF OPEN: 21 checks pass, and routing,
+antenna, drc, lvs, slack, clocks, electrical and goals (the die area) are
+open. The hand-off views were written and each read back
 (``route_seventh/final_timing.txt``); the project's checks are in
 ``route_seventh/own_checks.txt`` and the sign-off command's in
 ``route_seventh/signoff_checks.txt``.
@@ -192,7 +194,7 @@ figure                     route-g0          route-h0
 global route overflow      3,722             1,843
 router violations          2,516 (9 iter.)   48 (21 iter.)
 sign-off routing markers   2,456             54 (6 shorts)
-DRC (deck)                 not in            not in (3)
+DRC (deck)                 not in            5 (3)
 LVS                        94 shorts (4)     1 short (4)
 func setup at ss (ns)      -3.523            -3.622
 setup TNS at ss (ns)       -1,503            -1,611 (904)
@@ -206,7 +208,7 @@ clock insertion, skew (1)  5.079, 1.445      6.044, 2.317
 port skew, clock pin slew  0.573, 383.4 ps   0.615, 580.1 ps
   at tt                    (1,024 pins)      (1,144 pins)
 gate-level bench, equiv    pass              pass
-power at tt (mW) (2)       109.2             111.4
+power at tt (mW) (2)       109.2             111.4 (143.4)
 IR drop, VPWR              1.96 mV (0.11%)   1.96 mV (0.11%)
 utilization                18.5%             18.6%
 =========================  ================  ================
@@ -214,9 +216,11 @@ utilization                18.5%             18.6%
 (1) ``scripts/check_clock_tree.tcl`` at ss on the extracted wires.
 
 (2) Summed from the power check's table of instances, with the workload's
-activity; 35.6 mW of it is the macros' Liberty power.
+activity; 35.6 mW of it is the macros' Liberty power. In brackets the sign-off
+command's own figure, as written to ``runs/signoff.csv``.
 
-(3) The deck's DRC was still running when this record was written.
+(3) m2.2 spacing at (443.1, 910.6) um, on ``store_data[27]`` of bank 0
+where it crosses bank 1's upper edge.
 
 (4) Route-h0's one short joins VPWR, VGND and net ``_008523_``, through
 that net's met1 short to VPWR at (1,168.2, 1,623.8) um; its 926 faults at

@@ -14,7 +14,8 @@ register ring in their own 25 MHz clock domain.
 The block has been rebuilt from its sources through detailed routing in
 run route-h, and the sign-off command and the project's own checks have run
 on its routed database without the repair stage (run route-h0). It is
-**not signed off**; the deck's DRC had not ended when this was written. The set outline for 45% utilization did not
+**not signed off**: SIGNOFF OPEN, 21 checks passed, open on routing,
+antennas, DRC, LVS, slack, clocks, electrical and the die-area goal. The set outline for 45% utilization did not
 route after three attempts (floorplan, routing resources, data flow), so
 the block is built on a route outline of 2,104.8 x 2,736.24 um (1.57 times
 the set die area, 18.6% utilization). Route-g's detailed route had stalled
@@ -63,8 +64,8 @@ coverage and mutant figures come from the sign-off run of route-h0.
 | detailed route | no violation | 48 router violations after 21 iterations (all shorts; 46 on two store-data nets of bank 0 that cross bank 1), 3 h 1 min on 10 threads; route-g kept 2,516 after 9 | route-h, route-g |
 | antennas | none | 2,065 nets over the ratio (the repair stage stops before its antenna rounds) | route-h0 |
 | slew, capacitance | Liberty's and the SDC's | 755 slew and 112 capacitance misses at ss without the repair stage (worst 2.884 ns, 492.2 fF) | route-h0 |
-| DRC, LVS | clean | sign-off routing check 54 markers (6 shorts between nets, 4 of them the two store-data nets across bank 1); LVS: 1 short (VPWR, VGND and one signal net, through a router short) and 926 wires touching bank 1's inner met2, all on the two nets across it; the deck's DRC had not ended when this was written | route-h0 |
-| power with the workload's activity | (reported) | 111.4 mW at tt, summed from the power check's table of instances (35.6 mW of it the macros, from their Liberty view; glitch power left out) | route-h0 |
+| DRC, LVS | clean | sign-off routing check 54 markers (6 shorts between nets, 4 of them the two store-data nets across bank 1); LVS: 1 short (VPWR, VGND and one signal net, through a router short) and 926 wires touching bank 1's inner met2, all on the two nets across it; deck DRC 5 (m2.2 spacing, on one of those nets at bank 1's upper edge) | route-h0 |
+| power with the workload's activity | (reported) | 143.4 mW at tt, the sign-off command's figure (111.4 mW summed over its table of instances, 35.6 mW of that the macros' Liberty power; glitch power left out) | route-h0 |
 | layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4 in 70,530 nets), grid on met5 | route-e0 |
 | static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV on VGND | route-h0 |
 | size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-e0 |
