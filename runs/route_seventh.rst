@@ -171,10 +171,14 @@ many of them from a macro pin or a port into the core, for example met3
 from (1,381.84, 1,854.63) to (1,378.62, 1,854.70) um on a net to bank 6's
 left edge. The routed database
 is also route-h0's, whose sign-off routing check lists no such wire among
-its markers. Whether the repair stage's steps make these wires or the
-router cannot read back wires that it wrote itself is not yet known, and
-the repair stage (timing, slew, hold and the antenna rounds on the routed
-wires) has therefore still not run on a full route.
+its markers. A rerun of the stage's steps that wrote the database before
+the router (after the repair and detailed placement, and again after the
+wire removal and the incremental global route) found, with odb's wire path
+iterator over every net, no segment whose ends differ in both coordinates
+in either database, nor in ``6_route.odb``. So the router makes these
+wires itself while it reads or prepares the repaired database; why is not
+yet known, and the repair stage (timing, slew, hold and the antenna rounds
+on the routed wires) has therefore still not run on a full route.
 
 Sign-off of route-h0
 --------------------
