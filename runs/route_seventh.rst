@@ -175,9 +175,9 @@ its markers. A rerun of the stage's steps that wrote the database before
 the router (after the repair and detailed placement, and again after the
 wire removal and the incremental global route) found, with odb's wire path
 iterator over every net, no segment whose ends differ in both coordinates
-in either database, nor in ``6_route.odb``. So the router makes these
-wires itself while it reads or prepares the repaired database; why is not
-yet known, and the repair stage (timing, slew, hold and the antenna rounds
+in either database, nor in ``6_route.odb``. As far as that iterator shows,
+the router makes these wires itself while it reads or prepares the repaired
+database; why is not yet known, and the repair stage (timing, slew, hold and the antenna rounds
 on the routed wires) has therefore still not run on a full route.
 
 Sign-off of route-h0

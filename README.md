@@ -158,9 +158,9 @@ Each open item that a check measures stands in `signoff/pending` with its figure
 - The repair stage (`flow/vma/repair.tcl`) has still not run to its end on
   a full route. On route-h it repaired the extracted wires (5,450 nets
   changed), and its detailed route then stopped in the first iteration with
-  DRT-1010 on 80 wires whose ends differ in both coordinates. No such
-  segment is in the database that the router is given, so the router makes
-  them itself; the cause is not yet found (`runs/route_seventh.rst`). Until it runs, the slew,
+  DRT-1010 on 80 wires whose ends differ in both coordinates. odb's wire
+  path iterator finds no such segment in the database that the router is
+  given, so the router seems to make them itself; the cause is not yet found (`runs/route_seventh.rst`). Until it runs, the slew,
   capacitance and antenna misses and one hold path stay unrepaired.
 - Timing: setup at ss on the extracted wires is -3.622 ns (route-h0,
   without the repair stage). The worst paths run through the grant loop,
