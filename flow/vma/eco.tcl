@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/vma/setup.tcl
+source $::env(FLOW_DIR)/vma/wires.tcl
 
 # A trial runs on the base's clock-tree database and stops before routing. The final run
 # edits the base's routed database and routes the change incrementally.
@@ -186,9 +187,10 @@ for {set bank 0} {$bank < 8} {incr bank} {
         set store_win($index) [pin_net $store_buffer($index) X]
     }
 }
-# the candidate buffers are only read, so repair may have sized them (a buf_4 in run route-g)
+# the candidate buffers are only read, so repair may have sized them (a buf_4 in run route-g,
+# a clkbuf_4 in run route-h)
 for {set index 0} {$index < 16} {incr index} {
-    set candidate_buffer($index) [find_inst "slot_arb.candidate_point\[$index\].load_candidate_buffer" buf_*]
+    set candidate_buffer($index) [find_inst "slot_arb.candidate_point\[$index\].load_candidate_buffer" *buf_*]
     set load_candidate($index) [pin_net $candidate_buffer($index) X]
 }
 for {set hart 0} {$hart < 2} {incr hart} {
@@ -552,6 +554,7 @@ if {$mode eq "trial"} {
     }
     global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
         -congestion_report_file $reports_dir/eco_congestion.rpt
+    drop_misread_wires $block
     detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
     check_antennas -report_file $reports_dir/eco_antennas.rpt
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/vma/setup.tcl
+source $::env(FLOW_DIR)/vma/wires.tcl
 
 # the port budgets count from the built tree's mean clock arrival
 set ::clock_tree_built 1
@@ -66,6 +67,14 @@ dict for {name pins} [net_shapes] {
     incr changed
 }
 puts "repair changed $changed nets"
+
+# Nets that the route stage's router left in violation are planned again: their wires go,
+# and one pin of each is joined again, which puts the net on the incremental global route's
+# list. In run route-h, 46 of its 48 shorts were two store-data nets whose guides crossed a
+# macro, kept there by the global route's overflow at the first plan.
+set replanned [replan_violation_nets $block $reports_dir/route_drc.rpt]
+puts "replanned [llength $replanned] nets left in violation by the route stage: $replanned"
+drop_misread_wires $block
 global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
     -congestion_report_file $reports_dir/repair_congestion.rpt
 detailed_route -output_drc $reports_dir/repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
@@ -80,6 +89,7 @@ for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
     if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} {
         break
     }
+    drop_misread_wires $block
     detailed_route -output_drc $reports_dir/repair_antenna_drc_$round.rpt -verbose 1 \
         -droute_end_iter $route_end_iteration
     check_antennas -report_file $reports_dir/repair_antennas_$round.rpt
