@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/vma/setup.tcl
+source [file join [file dirname [info script]] timed_database.tcl]
 
 # insertion delay and skew of each clock tree at the slow corner, rising edge, against the
 # targets derived in the specification: {clock insertion_ns skew_ns}
@@ -10,18 +11,7 @@ set targets {
 set database $::env(CHECK_DB)
 set failures 0
 
-read_db $database
-read_views [list $slow_corner]
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_layer_estimates
-if {[info exists ::env(CHECK_SPEF)]} {
-    read_spef $::env(CHECK_SPEF)
-} else {
-    estimate_parasitics -placement
-}
+open_timed_database $database $slow_corner
 
 puts [format "%-10s %10s %10s %10s %12s %10s" clock min_ns max_ns skew_ns target_ins target_skew]
 foreach {clock insertion_target skew_target} $targets {

@@ -14,11 +14,11 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set block [ord::get_db_block]
 
-# extracted wires at the two corners that repair works on
-define_process_corner -ext_model_index 0 wires
+# extracted wires at the two corners that repair works on, from a session of its own, which
+# leaves this session's wires as the router wrote them
+exec env EXTRACT_STAGE=6_route EXTRACT_PREFIX=repair EXTRACT_CORNERS=[list $slow_corner $fast_corner] \
+    openroad -no_init -exit $::env(FLOW_DIR)/vma/extract.tcl >@ stdout 2>@ stderr
 foreach corner [list $slow_corner $fast_corner] {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $wire_corner $corner].calibre
-    write_spef $build_dir/repair_$corner.spef
     read_spef -corner $corner $build_dir/repair_$corner.spef
 }
 set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]

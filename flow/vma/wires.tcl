@@ -3,10 +3,12 @@
 # Wires that the detailed router misreads. Its reader ends a straight run only where the
 # next point is a plain one, so where a path turns and the point after the turn carries an
 # extension, it joins the two segments into one with both ends apart in x and y, and stops
-# with DRT-1010 ("Unsupported non-orthogonal wire"). The router writes two-point paths, so
-# route-h's routed database had no such path; its repair stage stopped on 80 of them after
-# the repair had rewritten wires (517 nets at detailed placement, none of them diagonal by
-# odb's own path iterator). Such a net's wire is taken out and the net routed again.
+# with DRT-1010 ("Unsupported non-orthogonal wire"). The router writes two-point paths, but
+# the extractor orders each net's wire into multi-point paths and writes them back: route-h's
+# routed database had none, and 96,293 after one extraction. Route-h's repair stage, which
+# extracted in the routing session then, stopped on 80 such wires (530 nets at its detailed
+# placement). The repair stage now extracts in a session of its own; a net that still has
+# such a wire loses it and is routed again.
 proc misread_turn_nets {block} {
     set nets {}
     foreach net [$block getNets] {
