@@ -51,7 +51,12 @@ set_dont_touch $hook_nets
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# No setup repair on the routed wires: in run route-h it resized 1,972 cells and added 112
+# buffers for an unchanged worst slack (-3.762 to -3.761 ns, on paths from the scan enable,
+# which this stage leaves free for hold repair in shift paths), and the 5,450 nets it
+# disturbed left 1,511 router violations after 11 iterations of the stage's detailed route,
+# where route-h itself had 334. The func misses lie in the grant loop, which sizing does
+# not close.
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_pin_swap
 detailed_placement
 check_placement -verbose
