@@ -83,6 +83,8 @@ drop_misread_wires $block
 global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
     -congestion_report_file $reports_dir/repair_congestion.rpt
 detailed_route -output_drc $reports_dir/repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+# the routed repair, kept for the antenna rounds to restart from
+save_stage 6_repair_route
 
 # antennas on the routed wires
 # Repair reads the detailed route's wires: each round puts diodes on the nets over the rule,
