@@ -8,7 +8,9 @@ come from a second review of the specification and the RTL, row 20
 from the late change's testbench, and rows 21 to 25 from a review of the
 route outline (``runs/dataflow_trials.rst``), whose figures come from trial
 G1e35 after the clock tree. Row 26 comes from the records of run route-g
-(``runs/route_seventh.rst``). Rows 21, 22 and 25 are open. Bench runs
+(``runs/route_seventh.rst``), rows 27 to 29 from those of runs route-h1 and
+route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``).
+Rows 21, 22, 25, 28 and 29 are open. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -318,3 +320,42 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        their port-0 pins face the east margin (trial h1) cut bank 5's
        corner by a quarter and left bank 6's as it was, and was not kept.
      - run route-h's global and detailed route (``runs/route_seventh.rst``)
+   * - 27
+     - Route-h's repair stage stops in its detailed route with DRT-1010 on 80
+       wires whose ends differ in x and y, though route-h's routed database
+       holds none. The extraction in the same session reorders every wire
+       into multi-point paths (96,293 after one extraction), and the
+       router's reader joins a turn into an extended point into one
+       segment (530 nets); with those wires taken out, the reordered rest
+       still put 406,972 violations into 30% of the first iteration.
+     - serious
+     - The repair stage extracts in a session of its own
+       (``flow/vma/extract.tcl``) and takes out any misread wire before each
+       detailed route (``flow/vma/wires.tcl``, which finds 530 nets on the
+       stopped run's database and none on route-h's). Run route-h1 ran to
+       its end: 12,738 violations at the same 30%, 122 after 21 iterations.
+     - run route-h1 (``runs/route_eighth.rst``)
+   * - 28
+     - Route-h2: every routing marker (134), deck DRC violation (31) and LVS
+       fault (863 edge faults and one short) lies on
+       ``memory[0].bank_unit.sram.store_data[15]`` and ``[27]``. Their
+       drivers sit in the street and their loads at bank 0's upper edge
+       behind bank 1, and the global route leads both across bank 1, also
+       when the two nets are planned afresh on the routed database.
+     - serious
+     - Open. The drivers of bank 0's store data go beside bank 0, or the
+       fix stage lays their guides round the macro.
+     - sign-off ``routing``, ``drc``, ``lvs`` of run route-h2
+   * - 29
+     - The clk tree has 6.047 ns insertion and 2.320 ns skew at ss (route-h2)
+       against 2.5 and 0.25 ns. Cells take 5.6 of 6.0 ns over six to nine
+       clkbuf_16 and gate stages; the 28 gates promoted on placement
+       estimates are the latest branches once routed; 1,134 of the 1,145
+       clock pins over 150 ps at tt are behind gate leaves; 0.484 ns of the
+       skew is the 5% derates.
+     - serious
+     - Open. Gate copies that drive about 16 flops of their own slot with
+       no leaf buffer, no promotion on estimates, a clock wire estimate
+       fitted to the routed clock nets, one root with a repeater on the
+       2.2 mm trunk, and fewer H-tree levels (``runs/clock_tree_analysis.rst``).
+     - ``scripts/check_clock_tree.tcl`` in ``make signoff``

@@ -29,6 +29,8 @@ route-g0    (19)      sign-off (21)   -3.523     -1,503    -0.110   3,722       
 trials-4    (23)      global route    n/a        n/a       n/a      (23)         n/a        n/a
 route-h     (24)      detailed (25)   -3.447     -1,964    +0.079   1,843        48         n/a
 route-h0    (24)      sign-off (26)   -3.622     -1,611    -0.010   1,843        5 (27)     639,930, 18.6%
+route-h1    (28)      repair (29)     n/a        n/a       n/a      n/a          122        n/a
+route-h2    (28)      sign-off (30)   -3.615     -1,604    +0.096   n/a          31 (31)    640,958, 18.7%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -156,6 +158,21 @@ functional mode, hold the worst over all corners and modes.
 shorts between nets), LVS one short and 926 wires touching a macro's inner
 met2. Verdict SIGNOFF OPEN.
 
+(28) ``make repair`` in a checkout at ``8f903f7`` on route-h's routed
+database, 12 threads, ``ROUTE_END_ITERATION=20``, ``ANTENNA_ROUTE_ROUNDS=0``;
+then ``make signoff THREADS=8 RECORD=--record``. In ``route_eighth.rst``.
+
+(29) The repair stage: extraction in its own session, design and hold
+repair (no setup repair), 689 nets rerouted; DRC is the router's count
+after 21 iterations, all on two nets across bank 1.
+
+(30) As (26), on the repair stage's database. Hold is the worst over all
+corners and modes (tt).
+
+(31) The deck's DRC; the sign-off routing check found 134 markers (4
+shorts, to the supplies), LVS one short and 863 edge faults, all on the
+two nets across bank 1. Verdict SIGNOFF OPEN.
+
 Records
 -------
 
@@ -185,7 +202,11 @@ Records
   iterations, and sign-off on it.
 * ``route_seventh.rst``: the stalled corners, the trials against them, and a
   route that converges to 48 violations.
-* ``signoff.csv``: the main figures of run route-h0, written by ``make
+* ``route_eighth.rst``: why the repair stage's router read diagonal wires,
+  the mended repair stage, its antenna round, and sign-off after it.
+* ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and
+  2.3 ns skew go, and the changes that follow.
+* ``signoff.csv``: the main figures of run route-h2, written by ``make
   signoff RECORD=--record`` (``signoff run signoff/vma.toml --record``) on
   its database and read by the sign-off command's ``record`` check; it is
   not edited by hand.

@@ -1,16 +1,16 @@
 name,figure,value
 vma-base,bench_load_latency_cycles,6
 vma-base,bench_sustained_bits_per_cycle,256
-vma-base,cell_area_um2,639930
+vma-base,cell_area_um2,640958
 vma-base,core_area_um2,5.70811e+06
 vma-base,die_area_um2,5.75924e+06
 vma-base,excepted_endpoints,3832
 vma-base,exceptions,16
-vma-base,hold_slack_ns,-0.009698
+vma-base,hold_slack_ns,0.095586
 vma-base,max_delays_ns,12.5
 vma-base,period_ns,12.5
-vma-base,power_mw,143.436
-vma-base,setup_slack_ns,-3.62246
+vma-base,power_mw,143.447
+vma-base,setup_slack_ns,-3.61525
 vma-base,synth_cells,64433
 vma-base,timed_endpoints,37893
-vma-base,wire_length_um,7.6437e+06
+vma-base,wire_length_um,7.64819e+06

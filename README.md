@@ -12,25 +12,24 @@ register ring in their own 25 MHz clock domain.
 ![routed layout](runs/route_layout.png)
 
 The block has been rebuilt from its sources through detailed routing in
-run route-h, and the sign-off command and the project's own checks have run
-on its routed database without the repair stage (run route-h0). It is
-**not signed off**: SIGNOFF OPEN, 21 checks passed, open on routing,
-antennas, DRC, LVS, slack, clocks, electrical and the die-area goal. The set outline for 45% utilization did not
-route after three attempts (floorplan, routing resources, data flow), so
-the block is built on a route outline of 2,104.8 x 2,736.24 um (1.57 times
-the set die area, 18.6% utilization). Route-g's detailed route had stalled
-at two macro corners where the street meets the spine; route-h keeps cells
-out of those corners and thins them beside, which halved the global
-route's overflow (3,722 to 1,843) and let the detailed route converge: 48
-violations after 21 iterations (route-g: 1,557 after 11), 46 of them on two
-nets whose global route crosses a macro. The repair stage stops in its
-detailed route (DRT-1010), so slew, capacitance, antennas and one hold
-path stay unrepaired. Setup at ss misses by 3.6 ns in the grant loop, and
-the clock tree, the late change's timing, the utilization and the die area
-miss their targets; every miss stands in `signoff/pending`. The late
-change has a patch, a testbench and a script; its timing trial on route-g's
-clock-tree database misses by 7.5 ns, and no late-change layout exists
-yet. The picture shows run route-h0.
+run route-h, its repair stage has run on that routed database (run
+route-h1), and the sign-off command and the project's own checks have run
+on the result (run route-h2). It is **not signed off**: SIGNOFF OPEN, 21
+checks passed, open on routing, antennas, DRC, LVS, slack, clocks,
+electrical and the die-area goal. The set outline for 45% utilization did
+not route after three attempts (floorplan, routing resources, data flow),
+so the block is built on a route outline of 2,104.8 x 2,736.24 um (1.57
+times the set die area, 18.7% utilization). Every routing marker, DRC
+violation and LVS fault of route-h2 lies on two store-data nets of bank 0
+that the global route leads across bank 1; the rest of the die routes
+clean. Hold passes at every corner. Setup at ss misses by 3.6 ns in the
+grant loop; the clock tree (6.0 ns insertion, 2.3 ns skew, analysed in
+`runs/clock_tree_analysis.rst`), 2,062 antenna nets, 429 slew misses, the
+late change's timing, the utilization and the die area miss their
+targets; every miss stands in `signoff/pending`. The late change has a
+patch, a testbench and a script; its timing trial on route-g's clock-tree
+database misses by 7.5 ns, and no late-change layout exists yet. The
+picture shows run route-h2.
 
 ## Targets and measured results
 
@@ -38,40 +37,41 @@ Figures name their run (`runs/README.rst`). Run route-h is `make route` in
 a checkout at `ae13288`, placement to global route on 5 threads and the
 detailed route on 10 with `ROUTE_END_ITERATION=20`; route-h0 is `make
 signoff` on its routed database without the repair stage
-(`runs/route_seventh.rst`). Run route-g is `make route` in
-a checkout at `c632d31` on the route outline, every stage from the
-sources, with its detailed route limited to 8 iterations
-(`ROUTE_END_ITERATION=8`); route-g0 is `make signoff` on its routed
-database without the repair stage (`runs/route_sixth.rst`). Run route-e is
-the same flow before the fitted wire load (`runs/route_fourth.rst`). Bench,
-coverage and mutant figures come from the sign-off run of route-h0.
+(`runs/route_seventh.rst`). Run route-h1 is `make repair` on route-h's
+routed database in a checkout at `8f903f7` (12 threads,
+`ROUTE_END_ITERATION=20`, `ANTENNA_ROUTE_ROUNDS=0`), and route-h2 is `make
+signoff THREADS=8 RECORD=--record` on its result (`runs/route_eighth.rst`).
+Run route-g is `make route` in a checkout at `c632d31` with its detailed
+route limited to 8 iterations; route-g0 is `make signoff` on it without
+the repair stage (`runs/route_sixth.rst`). Bench, coverage and mutant
+figures come from the sign-off run of route-h2.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires without the repair stage: func -3.622 ns WNS, TNS -1,611 ns (904 of 16,753 endpoints), +2.734 ns at tt, +3.647 ns at ff; global route after its repair -3.447 ns, TNS -1,964 ns | route-h0, route-h |
-| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: -0.010 ns at ss (1 endpoint, a scan path), +0.049 ns at tt, +0.059 ns at ff | route-h0 |
-| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-h0 |
-| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-h0 |
-| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 6.044 ns, skew 2.317 ns at ss (missed); port skew 0.615 ns on 1 of 720 port registers; 1,144 clock pins over 150 ps at tt (580.1 ps); ring_clk 0.843 ns, 0.107 ns (met) | route-h0 |
+| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires after the repair stage: func -3.615 ns WNS, TNS -1,604 ns (900 of 16,753 endpoints), +2.558 ns at tt, +3.652 ns at ff; global route after its repair -3.447 ns | route-h2, route-h |
+| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: +0.104 ns at ss, +0.096 ns at tt, +0.099 ns at ff (met) | route-h2 |
+| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-h2 |
+| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-h2 |
+| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 6.047 ns, skew 2.320 ns at ss (missed); port skew 0.617 ns on 1 of 720 port registers; 1,145 clock pins over 150 ps at tt (578.45 ps); ring_clk 0.843 ns, 0.107 ns (met) | route-h2 |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
-| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-h0 |
-| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-3.622 to -0.781 ns, unrepaired wires); the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-h0, `runs/eco_trial.rst` |
-| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-h0 |
-| utilization, cells over core less macros | 45% | 18.6% (639,930 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-h0, route-c |
+| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-h2 |
+| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-3.615 to -0.788 ns); the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-h2, `runs/eco_trial.rst` |
+| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-h2 |
+| utilization, cells over core less macros | 45% | 18.7% (640,958 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-h2, route-c |
 | global route | no overflow | 1,843, 48.2% of the derated tracks (missed); 3,722 before the street corners' relief | route-h, route-g |
-| detailed route | no violation | 48 router violations after 21 iterations (all shorts; 46 on two store-data nets of bank 0 that cross bank 1), 3 h 1 min on 10 threads; route-g kept 2,516 after 9 | route-h, route-g |
-| antennas | none | 2,065 nets over the ratio (the repair stage stops before its antenna rounds) | route-h0 |
-| slew, capacitance | Liberty's and the SDC's | 755 slew and 112 capacitance misses at ss without the repair stage (worst 2.884 ns, 492.2 fF) | route-h0 |
-| DRC, LVS | clean | sign-off routing check 54 markers (6 shorts between nets, 4 of them the two store-data nets across bank 1); LVS: 1 short (VPWR, VGND and one signal net, through a router short) and 926 wires touching bank 1's inner met2, all on the two nets across it; deck DRC 5 (m2.2 spacing, on one of those nets at bank 1's upper edge) | route-h0 |
-| power with the workload's activity | (reported) | 143.4 mW at tt, the sign-off command's figure (111.4 mW summed over its table of instances, 35.6 mW of that the macros' Liberty power; glitch power left out) | route-h0 |
+| detailed route | no violation | repair stage: 122 router violations after 21 iterations, all on two store-data nets of bank 0 that cross bank 1 (route-h's own route: 48 after 21, 3 h 1 min on 10 threads) | route-h1, route-h |
+| antennas | none | 2,062 nets over the ratio; the antenna round stops its detailed route (DRT-0352), and run in a session of its own it put 12,669 diodes in and 82,063 violations into the first iteration (trial, `runs/route_eighth.rst`) | route-h2 |
+| slew, capacitance | Liberty's and the SDC's | 429 slew and 34 capacitance misses at ss after the repair stage (worst 3.561 ns at a repeater that detailed placement moved 1.1 mm from its load; 492.2 fF); 48 and 4 at tt | route-h2 |
+| DRC, LVS | clean | sign-off routing check 134 markers (4 shorts, to the supplies); deck DRC 31 (m1.2 13, m2.2 13, m2.7 1, m3.2 4); LVS 1 short (VPWR, VGND and store_data[27] of bank 0) and 863 wires touching bank 1's inner met1 and met2; every one on the two store-data nets of bank 0 across bank 1 | route-h2 |
+| power with the workload's activity | (reported) | 143.45 mW at tt, the sign-off command's figure (glitch power left out; the macros' power is only what their Liberty states) | route-h2 |
 | layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4 in 70,530 nets), grid on met5 | route-e0 |
-| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV on VGND | route-h0 |
+| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV on VGND | route-h2 |
 | size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-e0 |
-| coverage | 90% of lines and branches | 100% and 100% | route-h0 |
+| coverage | 90% of lines and branches | 100% and 100% | route-h2 |
 | mutants | 85% overall, 70% in control | 96.7% and 95% | route-e0 |
-| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-h0 |
+| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-h2 |
 | late change's function | withhold on a same-row load and store, retry bound | ECO bench 16 of 16 (mailbox, repeated collision, best-effort slot, budgets, latency), base bench unchanged 16 of 16 | bench of `00f6e78` |
 
 Timing rests on the macro's typical-only Liberty view and is an estimate.
@@ -155,15 +155,19 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   congestion, led straight across bank 1. Relief at the left column's
   corners too (trial h4) moved the overflow into the centre, so it was not
   kept; the global route still overflows by 1,843.
-- The repair stage (`flow/vma/repair.tcl`) has still not run to its end on
-  a full route. On route-h it repaired the extracted wires (5,450 nets
-  changed), and its detailed route then stopped in the first iteration with
-  DRT-1010 on 80 wires whose ends differ in both coordinates. odb's wire
-  path iterator finds no such segment in the database that the router is
-  given, so the router seems to make them itself; the cause is not yet found (`runs/route_seventh.rst`). Until it runs, the slew,
-  capacitance and antenna misses and one hold path stay unrepaired.
-- Timing: setup at ss on the extracted wires is -3.622 ns (route-h0,
-  without the repair stage). The worst paths run through the grant loop,
+- The repair stage (`flow/vma/repair.tcl`) runs to its end since the
+  extraction moved to a session of its own: the extractor had rewritten
+  every wire into multi-point paths that the router misread (DRT-1010).
+  Its setup repair was dropped (it moved no worst slack and disturbed
+  5,450 nets). Its detailed route leaves 122 violations, all on two
+  store-data nets of bank 0 whose global route crosses bank 1 even when
+  planned afresh; their drivers sit in the street and their loads behind
+  bank 1. The next step is placing those drivers beside bank 0, or a
+  guide round the macro in the fix stage (`runs/route_eighth.rst`).
+- Slew: design repair's repeaters are legalized up to 1,500 sites and 300
+  rows away; one clkbuf_1 ended 1.1 mm from its load (3.561 ns at ss).
+- Timing: setup at ss on the extracted wires is -3.615 ns (route-h2).
+  The worst paths run through the grant loop,
   which spreads at density 0.35 (design review row 21) and needs its logic
   held at the centre.
 - The late change does not fit the base's timing: its trial on route-g's
@@ -171,16 +175,22 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   outline), because the granted rows are selected after the grant inside
   the loop and the compare waits for the whole loop (`runs/eco_trial.rst`).
   The loop must select or compare the rows before the grant. The late
-  change's script has run only on a clock-tree database, and there is no
+  change's script has run in its final form on route-h0's and route-h1's
+  databases, and both runs were stopped in their detailed route with 3,528
+  and 4,779 violations round the 184 new cells at the arbiter; there is no
   late-change layout yet.
-- The clock tree misses 2.5 ns insertion and 0.25 ns skew (6.044 ns and
-  2.317 ns in route-h0, 5.079 and 1.445 ns in route-g0) and 150 ps clock
-  slew on 1,144 pins (design review row 22).
-- Antennas are repaired on the routed wires in the repair stage (up to
-  three rounds), no longer at global route: route-f's five rounds there put
-  12,674 diodes on 2,636 nets, and route-g showed that its route converged
-  no faster without them. The repair stage has not run in a full pass, so
-  2,065 nets break the rule in route-h0.
+- The clock tree misses 2.5 ns insertion and 0.25 ns skew (6.047 ns and
+  2.320 ns in route-h2) and 150 ps clock slew on 1,145 pins (design review
+  row 22). Cells take 5.6 of the 6.0 ns over six to nine stages; the gates
+  promoted on placement estimates are the latest branches once routed, the
+  gate leaves hold 1,134 of the slew misses, and 0.48 ns of the skew is
+  derate (`runs/clock_tree_analysis.rst`).
+- Antennas: 2,062 nets break the rule (route-h2). The repair stage's
+  antenna round stops in its detailed route with DRT-0352 (its own
+  re-route flags the guides congested); run in a session of its own it
+  gets through but puts 12,669 diodes in, reroutes their nets globally and
+  leaves 82,063 violations after the first iteration. Route-f's five
+  rounds at global route had put 12,674 diodes in as well.
 - The testbench catches some stuck row-slot clock gates of the third row
   slot only in `test=random +seed=7` (found by the review of the lane-gate
   change, `runs/dataflow_trials.rst`); no directed test covers them.
