@@ -344,7 +344,9 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        when the two nets are planned afresh on the routed database.
      - serious
      - Open. The drivers of bank 0's store data go beside bank 0, or the
-       fix stage lays their guides round the macro.
+       fix stage lays their guides round the macro: a trial with guides
+       through the spine (``scripts/detour_trial.tcl``) routed the die to 0
+       router violations in six iterations.
      - sign-off ``routing``, ``drc``, ``lvs`` of run route-h2
    * - 29
      - The clk tree has 6.047 ns insertion and 2.320 ns skew at ss (route-h2)

@@ -135,3 +135,19 @@ utilization                18.6%                               18.7% (640,958 um
   route's third iteration (4,779 violations, in the arbiter's centre where
   its 184 cells go; a first run of the same script on route-h0's database
   had 3,528 after four iterations). No late-change layout exists.
+
+Trial: guides round bank 1
+--------------------------
+
+``scripts/detour_trial.tcl`` on route-h1's ``6_repair_route.odb`` (6
+threads): the two store-data nets lose their wires and guides and get new
+guides from the driver's gcell east on met3 to the gcell column just right
+of bank 1 (x 703.8 to 710.7 um), down that column on met4 to the channel
+between banks 0 and 1, and west along the channel on met3 to the load's
+gcell. The detailed router then counted 177, 22, 10, 5, 5 and 0 violations
+in six iterations (about 7 minutes), with 7.649 m of wire (+0.95 mm) and
+739,795 vias. So the die routes without a router violation once these two
+nets go round the macro. The trial's database has no fill and no sign-off;
+the guides are laid for these two nets by hand-picked gcells, and making
+them part of the repair stage (from the macro's outline and the nets'
+pins) is the next step.

@@ -162,8 +162,11 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   5,450 nets). Its detailed route leaves 122 violations, all on two
   store-data nets of bank 0 whose global route crosses bank 1 even when
   planned afresh; their drivers sit in the street and their loads behind
-  bank 1. The next step is placing those drivers beside bank 0, or a
-  guide round the macro in the fix stage (`runs/route_eighth.rst`).
+  bank 1. A trial that lays their guides round bank 1
+  through the spine (`scripts/detour_trial.tcl` on the repair stage's
+  routed database) routed the die to 0 router violations in six
+  iterations; it is not part of the flow yet and has no sign-off run
+  (`runs/route_eighth.rst`).
 - Slew: design repair's repeaters are legalized up to 1,500 sites and 300
   rows away; one clkbuf_1 ended 1.1 mm from its load (3.561 ns at ss).
 - Timing: setup at ss on the extracted wires is -3.615 ns (route-h2).
