@@ -59,6 +59,7 @@ $(eval $(call stamp,cts,$(LIB) flow/vma/cts.tcl $(SDC),clock tree|placement and 
 $(eval $(call stamp,groute,$(LIB) flow/vma/groute.tcl,placement and routing|routing))
 $(eval $(call stamp,droute,$(LIB) flow/vma/droute.tcl,placement and routing|routing))
 $(eval $(call stamp,repair,$(LIB) flow/vma/repair.tcl flow/vma/wires.tcl flow/vma/extract.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
+$(eval $(call stamp,antenna,$(LIB) flow/vma/antenna.tcl flow/vma/wires.tcl,floorplan|placement and routing|routing))
 $(eval $(call stamp,finish,$(LIB) flow/vma/finish.tcl flow/vma/timing_model.tcl flow/vma/stream.py $(SDC),hand-off))
 
 # run-time macro views
@@ -100,9 +101,13 @@ $(BUILD)/6_route.odb: $(BUILD)/6_groute.odb $(BUILD)/stamps/droute.md5
 	start=$$SECONDS; $(OPENROAD) flow/vma/droute.tcl 2>&1 | tee $(BUILD)/logs/6_droute.log; \
 	  echo "droute $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
-$(BUILD)/6_final.odb: $(BUILD)/6_route.odb $(BUILD)/stamps/repair.md5
+$(BUILD)/6_repair_route.odb: $(BUILD)/6_route.odb $(BUILD)/stamps/repair.md5
 	start=$$SECONDS; $(OPENROAD) flow/vma/repair.tcl 2>&1 | tee $(BUILD)/logs/6_repair.log; \
 	  echo "repair $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
+
+$(BUILD)/6_final.odb: $(BUILD)/6_repair_route.odb $(BUILD)/stamps/antenna.md5
+	start=$$SECONDS; $(OPENROAD) flow/vma/antenna.tcl 2>&1 | tee $(BUILD)/logs/6_antenna.log; \
+	  echo "antenna $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
 # hand-off: netlist, DEF, abstract, constraints and parasitics per corner, then GDS and one
 # Liberty view per corner

@@ -51,6 +51,9 @@ set_dont_touch $hook_nets
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design
+buffer_electrical_misses $slow_corner $reports_dir/repair_electrical.txt \
+    sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+global_connect
 # No setup repair on the routed wires: in run route-h it resized 1,972 cells and added 112
 # buffers for an unchanged worst slack (-3.762 to -3.761 ns, on paths from the scan enable,
 # which this stage leaves free for hold repair in shift paths), and the 5,450 nets it
@@ -82,38 +85,8 @@ puts "replanned [llength $replanned] nets left in violation by the route stage: 
 drop_misread_wires $block
 global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
     -congestion_report_file $reports_dir/repair_congestion.rpt
+set detoured [detour_macro_crossings $block [um $gcell_pitch]]
+puts "guides laid round the macros for [llength $detoured] nets: $detoured"
 detailed_route -output_drc $reports_dir/repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
-# the routed repair, kept for the antenna rounds to restart from
+# the routed repair, for the antenna stage (antenna.tcl), which also fills
 save_stage 6_repair_route
-
-# antennas on the routed wires
-# Repair reads the detailed route's wires: each round puts diodes on the nets over the rule,
-# and the router mends the nets that gained one, until no net is over or the rounds run out.
-# A diode on a held hook net changes no function, so the hold is lifted for the repair.
-check_antennas -report_file $reports_dir/repair_antennas_before.rpt
-unset_dont_touch $hook_nets
-for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
-    if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin]} {
-        break
-    }
-    drop_misread_wires $block
-    detailed_route -output_drc $reports_dir/repair_antenna_drc_$round.rpt -verbose 1 \
-        -droute_end_iter $route_end_iteration
-    check_antennas -report_file $reports_dir/repair_antennas_$round.rpt
-}
-set_dont_touch $hook_nets
-check_antennas -report_file $reports_dir/repair_antennas.rpt
-
-# A net named like an instance reads back from SPEF as that instance's pin (STA-1652), so
-# such nets, which the clock tree's trim buffers of run route-e had, are renamed.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-    }
-}
-
-# fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-save_stage 6_final

@@ -87,3 +87,279 @@ proc replan_violation_nets {block report} {
     }
     return $replanned
 }
+
+# Nets about to be routed whose global route leads across a macro get guides round it.
+# Where the global route overflows it may keep a net over a macro, where no signal track is
+# free: in run route-h the two store-data nets of bank 0 were led across bank 1 by the route
+# stage and again by the repair stage's incremental route, and the detailed router left 122
+# violations on them after 21 iterations. Each such net is routed here on the gcell grid with
+# every gcell that a macro touches blocked (the pins' own gcells excepted): a breadth-first
+# search from each pin to the tree built so far, with the fewest turns among the shortest
+# paths. Rows go on met3, columns on met4, and each pin's gcell gets li1 to met4. A trial with
+# such guides for the two nets routed to 0 violations in six iterations (run route-h1's
+# database, runs/route_eighth.rst).
+proc macro_boxes {block} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set b [$inst getBBox]
+            lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc guides_cross_macro {net boxes inset} {
+    foreach guide [$net getGuides] {
+        set name [[$guide getLayer] getName]
+        if {$name ni {met1 met2 met3 met4}} continue
+        set g [$guide getBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$g xMax] > $x0 + $inset && [$g xMin] < $x1 - $inset &&
+                [$g yMax] > $y0 + $inset && [$g yMin] < $y1 - $inset} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc detour_macro_crossings {block pitch} {
+    set tech [[ord::get_db] getTech]
+    set boxes [macro_boxes $block]
+    set die [$block getDieArea]
+    set nx [expr {([$die xMax] + $pitch - 1) / $pitch}]
+    set ny [expr {([$die yMax] + $pitch - 1) / $pitch}]
+    set crossing {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[guides_cross_macro $net $boxes [expr {2 * $pitch}]]} {
+            lappend crossing $net
+        }
+    }
+    if {![llength $crossing]} {
+        puts "guides across a macro: none"
+        return {}
+    }
+    # gcells that a macro touches
+    array set blocked {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set i [expr {$x0 / $pitch}]} {$i * $pitch < $x1} {incr i} {
+            for {set j [expr {$y0 / $pitch}]} {$j * $pitch < $y1} {incr j} {
+                set blocked($i,$j) 1
+            }
+        }
+    }
+    set names {}
+    foreach net $crossing {
+        # the pins' gcells, driver first
+        set cells {}
+        foreach iterm [$net getITerms] {
+            set b [$iterm getBBox]
+            set cell [list [expr {([$b xMin] + [$b xMax]) / 2 / $pitch}] [expr {([$b yMin] + [$b yMax]) / 2 / $pitch}]]
+            if {[$iterm isOutputSignal]} {
+                set cells [linsert $cells 0 $cell]
+            } elseif {$cell ni $cells} {
+                lappend cells $cell
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set b [$bterm getBBox]
+            set cell [list [expr {([$b xMin] + [$b xMax]) / 2 / $pitch}] [expr {([$b yMin] + [$b yMax]) / 2 / $pitch}]]
+            if {$cell ni $cells} {
+                lappend cells $cell
+            }
+        }
+        array unset tree
+        lassign [lindex $cells 0] i j
+        set tree($i,$j) 1
+        set runs {}
+        foreach cell [lrange $cells 1 end] {
+            lassign $cell si sj
+            if {[info exists tree($si,$sj)]} continue
+            # breadth-first from the pin to the nearest gcell of the tree
+            array unset dist
+            set dist($si,$sj) 0
+            set front [list $si $sj]
+            set hit {}
+            while {[llength $front] && $hit eq ""} {
+                set next {}
+                foreach {i j} $front {
+                    set d [expr {$dist($i,$j) + 1}]
+                    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+                        set a [expr {$i + $di}]
+                        set b [expr {$j + $dj}]
+                        if {$a < 0 || $b < 0 || $a >= $nx || $b >= $ny || [info exists dist($a,$b)]} continue
+                        if {[info exists tree($a,$b)]} {
+                            set dist($a,$b) $d
+                            set hit [list $a $b]
+                            break
+                        }
+                        if {[info exists blocked($a,$b)] && [list $a $b] ni $cells} continue
+                        set dist($a,$b) $d
+                        lappend next $a $b
+                    }
+                    if {$hit ne ""} break
+                }
+                set front $next
+            }
+            if {$hit eq ""} { error "no path round the macros for [$net getName]" }
+            # back from the tree to the pin, keeping the direction while the distance allows
+            lassign $hit i j
+            set path [list [list $i $j]]
+            set dir {}
+            while {$dist($i,$j) > 0} {
+                set steps {1 0 -1 0 0 1 0 -1}
+                if {$dir ne ""} { set steps [concat $dir $steps] }
+                foreach {di dj} $steps {
+                    set a [expr {$i + $di}]
+                    set b [expr {$j + $dj}]
+                    if {[info exists dist($a,$b)] && $dist($a,$b) == $dist($i,$j) - 1} {
+                        set dir [list $di $dj]
+                        set i $a
+                        set j $b
+                        break
+                    }
+                }
+                lappend path [list $i $j]
+            }
+            foreach cell $path {
+                lassign $cell i j
+                set tree($i,$j) 1
+            }
+            # straight runs of the path
+            set start [lindex $path 0]
+            for {set k 1} {$k < [llength $path]} {incr k} {
+                set here [lindex $path $k]
+                set last [lindex $path [expr {$k - 1}]]
+                if {[lindex $here 0] != [lindex $start 0] && [lindex $here 1] != [lindex $start 1]} {
+                    lappend runs [list $start $last]
+                    set start $last
+                }
+            }
+            lappend runs [list $start [lindex $path end]]
+        }
+        # guides: rows on met3, columns on met4, the pins' gcells on li1 to met4
+        $net clearGuides
+        set layer_boxes {}
+        foreach run $runs {
+            lassign $run a b
+            lassign $a ai aj
+            lassign $b bi bj
+            set x0 [expr {min($ai, $bi) * $pitch}]
+            set y0 [expr {min($aj, $bj) * $pitch}]
+            set x1 [expr {(max($ai, $bi) + 1) * $pitch}]
+            set y1 [expr {(max($aj, $bj) + 1) * $pitch}]
+            if {$aj == $bj} {
+                lappend layer_boxes met3 $x0 $y0 $x1 $y1
+            }
+            if {$ai == $bi} {
+                lappend layer_boxes met4 $x0 $y0 $x1 $y1
+            }
+        }
+        foreach cell $cells {
+            lassign $cell i j
+            foreach name {li1 met1 met2 met3 met4} {
+                lappend layer_boxes $name [expr {$i * $pitch}] [expr {$j * $pitch}] \
+                    [expr {($i + 1) * $pitch}] [expr {($j + 1) * $pitch}]
+            }
+        }
+        foreach {name x0 y0 x1 y1} $layer_boxes {
+            set layer [$tech findLayer $name]
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        puts "guides round the macros for [$net getName]: [llength $runs] runs, [expr {[llength $layer_boxes] / 5}] guides"
+        lappend names [$net getName]
+    }
+    return $names
+}
+
+# Slew and capacitance misses on the extracted wires that repair_design leaves. It judges a
+# net on its own Steiner estimate, so a net that the router led on a detour looks short to
+# it: on route-h's extracted wires it left 373 of 755 slew-missing pins at ss, such as
+# _031074_, an o211ai_4 whose two loads stand 278 um away on 0.261 pF of routed wire (2.86 ns
+# at ss). Each net still over a limit gets a buffer: beside its driver where a logic cell
+# drives it, and halfway to its loads' centre where a buffer of size 8 or more already does,
+# since there the wire's own resistance sets the slew; an output port counts as a load. Held
+# hook nets and clock nets are left. The nets change, so the incremental global route plans
+# them again.
+proc buffer_electrical_misses {corner report gate_buffer wire_buffer} {
+    set block [ord::get_db_block]
+    report_check_types -max_slew -max_capacitance -violators -scene $corner > $report
+    set f [open $report]
+    set pins {}
+    while {[gets $f line] >= 0} {
+        if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            if {$pin ni $pins} { lappend pins $pin }
+        }
+    }
+    close $f
+    set nets {}
+    foreach pin $pins {
+        set net [get_nets -of_objects [get_pins $pin]]
+        if {$net eq ""} { error "$report: no net on $pin" }
+        set dbnet [sta::sta_to_db_net $net]
+        if {$dbnet ni $nets} { lappend nets $dbnet }
+    }
+    set buffered {}
+    foreach dbnet $nets {
+        set name [$dbnet getName]
+        if {[$dbnet isDoNotTouch] || [$dbnet getSigType] eq "CLOCK"} continue
+        set driver {}
+        set loads {}
+        foreach iterm [$dbnet getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        # an output port is a load; a net that a port drives keeps its input buffer
+        foreach bterm [$dbnet getBTerms] {
+            if {[$bterm getIoType] ne "OUTPUT"} {
+                set driver {}
+                break
+            }
+            lappend loads $bterm
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set b [$driver getBBox]
+        set dx [expr {([$b xMin] + [$b xMax]) / 2}]
+        set dy [expr {([$b yMin] + [$b yMax]) / 2}]
+        if {[regexp {__(clk)?buf_(8|12|16)$} $master]} {
+            set lx 0
+            set ly 0
+            foreach iterm $loads {
+                set b [$iterm getBBox]
+                set lx [expr {$lx + ([$b xMin] + [$b xMax]) / 2}]
+                set ly [expr {$ly + ([$b yMin] + [$b yMax]) / 2}]
+            }
+            set x [expr {($dx + $lx / [llength $loads]) / 2}]
+            set y [expr {($dy + $ly / [llength $loads]) / 2}]
+            set cell $wire_buffer
+        } else {
+            set x $dx
+            set y $dy
+            set cell $gate_buffer
+        }
+        # by hand: insert_buffer crashes on this flat database (in dbBlock::makeNewInstName)
+        set k [llength $buffered]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "electrical_buffer_$k"]
+        set out [odb::dbNet_create $block "electrical_net_$k"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$buffer findITerm A] connect $dbnet
+        [$buffer findITerm X] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffered $name
+    }
+    puts "electrical misses at $corner: [llength $pins] pins on [llength $nets] nets, [llength $buffered] nets buffered"
+    return $buffered
+}

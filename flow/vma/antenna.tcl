@@ -1,0 +1,156 @@
+# Antenna stage: diodes on the routed repair (6_repair_route), in a session of its own.
+#
+# Each round reads the routed wires' antenna check, puts one diode beside every gate pin over
+# the rule, legalizes the diodes with every other cell locked, takes the wires of the nets
+# that gained one and routes them again inside their own guides, widened where a diode lies
+# outside the pin's gcell. No cell moves and no other net loses its wires. A diode on the
+# sink side lifts the pin's allowed ratio from 400 to about 2,600 (side area), which covers
+# all but the longest single-layer runs.
+#
+# Where the flow's repair_antennas ran in the repair stage's session instead, its own global
+# re-route marked guides congested and the detailed route stopped with DRT-0352; run on its
+# own it put 12,669 diodes on 2,062 nets, re-planned their routes, and left 82,063 router
+# violations in the first iteration (run route-h1's trials, runs/route_eighth.rst).
+#
+# Then the fill, and the routed and filled database is saved as 6_final.
+source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/vma/setup.tcl
+source $::env(FLOW_DIR)/vma/wires.tcl
+
+set in_db [expr {[info exists ::env(ANTENNA_IN)] ? $::env(ANTENNA_IN) : "$build_dir/6_repair_route.odb"}]
+set out_db [expr {[info exists ::env(ANTENNA_OUT)] ? $::env(ANTENNA_OUT) : "$build_dir/6_final.odb"}]
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
+set report_prefix $reports_dir/antenna
+file mkdir $reports_dir
+
+read_db $in_db
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+if {$diode_master eq "NULL"} { error "no master $antenna_diode" }
+set pitch [um $gcell_pitch]
+
+# every gate pin over the rule in a check_antennas report, as {net instance pin} triples
+proc antenna_pins {report} {
+    set f [open $report]
+    set pins {}
+    set net ""
+    set pin ""
+    while {[gets $f line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net eq "" || $pin eq ""} { error "$report: a violation outside a net and pin: $line" }
+            set i [string last / $pin]
+            set triple [list $net [string range $pin 0 [expr {$i - 1}]] [string range $pin [expr {$i + 1}] end]]
+            if {$triple ni $pins} { lappend pins $triple }
+        }
+    }
+    close $f
+    return $pins
+}
+
+proc gcell_box {x y} {
+    global pitch
+    set gx [expr {($x / $pitch) * $pitch}]
+    set gy [expr {($y / $pitch) * $pitch}]
+    return [list $gx $gy [expr {$gx + $pitch}] [expr {$gy + $pitch}]]
+}
+
+proc box_centre {rect} {
+    return [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}]]
+}
+
+set total_diodes 0
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+    set report ${report_prefix}_$round.rpt
+    check_antennas -report_file $report
+    set pins [antenna_pins $report]
+    set nets {}
+    foreach triple $pins { lassign $triple n; if {$n ni $nets} { lappend nets $n } }
+    puts "antenna round $round: [llength $pins] pins on [llength $nets] nets over the rule"
+    if {![llength $pins] || $round > $rounds} break
+
+    # one diode at each pin, placed on the pin, then legalized with every other cell locked
+    set diodes {}
+    foreach triple $pins {
+        lassign $triple name inst_name pin_name
+        set net [$block findNet $name]
+        set inst [$block findInst $inst_name]
+        if {$net eq "NULL" || $inst eq "NULL"} { error "$report: no net $name or instance $inst_name" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net} { error "$report: $inst_name/$pin_name is not on $name" }
+        lassign [box_centre [$iterm getBBox]] px py
+        incr total_diodes
+        set diode [odb::dbInst_create $block $diode_master "antenna_diode_$total_diodes"]
+        $diode setLocation $px $py
+        $diode setPlacementStatus PLACED
+        lappend diodes [list $diode $net $px $py [[$inst getMaster] isBlock]]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_diode_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach entry $diodes { [lindex $entry 0] setPlacementStatus PLACED }
+    set_placement_padding -global -left 0 -right 0
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement -max_displacement {200 100}
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    # join each diode, drop its net's wires, and widen the guides to the diode's gcell
+    set held {}
+    set wider 0
+    set changed {}
+    foreach entry $diodes {
+        lassign $entry diode net px py macro_pin
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+        [$diode findITerm DIODE] connect $net
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {$net ni $changed} { lappend changed $net }
+        lassign [box_centre [$diode getBBox]] dx dy
+        lassign [gcell_box $px $py] ax0 ay0 ax1 ay1
+        lassign [gcell_box $dx $dy] bx0 by0 bx1 by1
+        set x0 [expr {min($ax0, $bx0)}]
+        set y0 [expr {min($ay0, $by0)}]
+        set x1 [expr {max($ax1, $bx1)}]
+        set y1 [expr {max($ay1, $by1)}]
+        set layers {li1 met1 met2}
+        if {$macro_pin} { lappend layers met3 met4 }
+        foreach layer_name $layers {
+            set layer [$tech findLayer $layer_name]
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        if {$ax0 != $bx0 || $ay0 != $by0} { incr wider }
+    }
+    foreach net $held { $net setDoNotTouch 1 }
+    global_connect
+    puts "antenna round $round: [llength $diodes] diodes on [llength $changed] nets, $wider outside the pin's gcell"
+    drop_misread_wires $block
+    detailed_route -output_drc ${report_prefix}_drc_$round.rpt -verbose 1 \
+        -droute_end_iter $route_end_iteration
+}
+puts "antenna diodes: $total_diodes"
+
+# A net named like an instance reads back from SPEF as that instance's pin (STA-1652), so
+# such nets, which the clock tree's trim buffers of run route-e had, are renamed.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
+# fill
+set_placement_padding -global -left 0 -right 0
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+write_db $out_db
