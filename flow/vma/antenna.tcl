@@ -19,7 +19,7 @@ source $::env(FLOW_DIR)/vma/wires.tcl
 
 set in_db [expr {[info exists ::env(ANTENNA_IN)] ? $::env(ANTENNA_IN) : "$build_dir/6_repair_route.odb"}]
 set out_db [expr {[info exists ::env(ANTENNA_OUT)] ? $::env(ANTENNA_OUT) : "$build_dir/6_final.odb"}]
-set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set report_prefix $reports_dir/antenna
 file mkdir $reports_dir
 
@@ -134,6 +134,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     foreach net $held { $net setDoNotTouch 1 }
     global_connect
     puts "antenna round $round: [llength $diodes] diodes on [llength $changed] nets, $wider outside the pin's gcell"
+    # A net whose old guides crossed a macro goes round it: in run route-h3's first antenna
+    # stage, store_data[12] of bank 0 was routed again inside its route-stage guides over
+    # bank 1 and left 68 shorts there after two rounds of 30 iterations.
+    detour_macro_crossings $block $pitch
     drop_misread_wires $block
     detailed_route -output_drc ${report_prefix}_drc_$round.rpt -verbose 1 \
         -droute_end_iter $route_end_iteration
