@@ -155,10 +155,10 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 # in run route-f put 12,674 diodes on 2,636 nets (up to 27 on one net, 1,071 of them on the
 # 122 macro nets), and its detailed route still had 1,041 violations after 12 iterations,
 # where route-e, without them, had 536 after 9 and 19 after 20; the routed wires of route-e
-# left 2,036 nets over the rule. The repair stage reads the routed wires and repairs up to
-# antenna_route_rounds times, each round followed by the router on the nets that changed.
+# left 2,036 nets over the rule. The antenna stage (antenna.tcl) reads the routed wires and
+# puts a diode at each violating pin, ANTENNA_ROUNDS times, each round followed by the router
+# on the nets that changed.
 set antenna_iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 0}]
-set antenna_route_rounds [expr {[info exists ::env(ANTENNA_ROUTE_ROUNDS)] ? $::env(ANTENNA_ROUTE_ROUNDS) : 3}]
 set antenna_margin 30
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
