@@ -9,8 +9,9 @@ from the late change's testbench, and rows 21 to 25 from a review of the
 route outline (``runs/dataflow_trials.rst``), whose figures come from trial
 G1e35 after the clock tree. Row 26 comes from the records of run route-g
 (``runs/route_seventh.rst``), rows 27 to 29 from those of runs route-h1 and
-route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``).
-Rows 21, 22, 25, 28 and 29 are open. Bench runs
+route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``),
+rows 30 and 31 from those of run route-h3 (``runs/route_ninth.rst``).
+Rows 21, 22, 25 and 28 to 31 are open. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -343,11 +344,33 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        behind bank 1, and the global route leads both across bank 1, also
        when the two nets are planned afresh on the routed database.
      - serious
-     - Open. The drivers of bank 0's store data go beside bank 0, or the
-       fix stage lays their guides round the macro: a trial with guides
-       through the spine (``scripts/detour_trial.tcl``) routed the die to 0
-       router violations in six iterations.
-     - sign-off ``routing``, ``drc``, ``lvs`` of run route-h2
+     - Open until a sign-off run shows it. The route, repair, antenna and
+       late-change stages lay guides round the macros for every net whose
+       guides cross one (``detour_macro_crossings`` in
+       ``flow/vma/wires.tcl``); run route-h3's repair stage, with four such
+       nets, routed to 0 router violations in 14 iterations.
+     - sign-off ``routing``, ``drc``, ``lvs`` of run route-h2; router report
+       of run route-h3
+   * - 30
+     - Route-h3's antenna stage left 68 router violations on
+       ``memory[0].bank_unit.sram.store_data[12]`` inside bank 1: a round
+       takes out the violating nets' wires and adds guides over their pins
+       and diodes, and the router also reused the net's old guides, which
+       cross bank 1.
+     - serious
+     - Open until a run shows it: from ``7100dff`` each round lays guides
+       round the macros before its detailed route.
+     - router report of the antenna stage (``antenna_drc_N.rpt``)
+   * - 31
+     - ``repair_design`` leaves nets over the slew limit in its own timing
+       (373 of 755 pins in a trial on route-h's routed database; one
+       o211ai_4 drove 0.261 pF of routed wire to loads 278 um away, 2.86 ns),
+       and route-h2 kept 429 slew misses at ss.
+     - serious
+     - Open until a sign-off run measures it: the repair stage buffers
+       each net still over a limit after ``repair_design``
+       (``buffer_electrical_misses``; 127 of 131 nets in route-h3).
+     - sign-off ``electrical``
    * - 29
      - The clk tree has 6.047 ns insertion and 2.320 ns skew at ss (route-h2)
        against 2.5 and 0.25 ns. Cells take 5.6 of 6.0 ns over six to nine

@@ -31,6 +31,8 @@ route-h     (24)      detailed (25)   -3.447     -1,964    +0.079   1,843       
 route-h0    (24)      sign-off (26)   -3.622     -1,611    -0.010   1,843        5 (27)     639,930, 18.6%
 route-h1    (28)      repair (29)     n/a        n/a       n/a      n/a          122        n/a
 route-h2    (28)      sign-off (30)   -3.615     -1,604    +0.096   n/a          31 (31)    640,958, 18.7%
+route-h3    (32)      repair (33)     n/a        n/a       n/a      n/a          0          n/a
+route-h3    (32)      antenna (34)    n/a        n/a       n/a      n/a          68         n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -173,6 +175,18 @@ corners and modes (tt).
 shorts, to the supplies), LVS one short and 863 edge faults, all on the
 two nets across bank 1. Verdict SIGNOFF OPEN.
 
+(32) The repair stage of ``6edd477`` (guides round the macros, buffers on
+electrical misses) run directly on 8 threads on route-h's routed
+database, then ``make build/vma/6_final.odb THREADS=8`` (the antenna stage,
+two rounds) in a checkout at ``6edd477``. The databases and logs were lost
+with their machine; no sign-off run. In ``route_ninth.rst``.
+
+(33) DRC is the router's count after 14 iterations.
+
+(34) DRC is the router's count after the second round's 30 iterations,
+all on one net inside bank 1; the router's antenna check left 47 pins on
+46 nets.
+
 Records
 -------
 
@@ -204,6 +218,8 @@ Records
   route that converges to 48 violations.
 * ``route_eighth.rst``: why the repair stage's router read diagonal wires,
   the mended repair stage, its antenna round, and sign-off after it.
+* ``route_ninth.rst``: guides round the macros, buffers on electrical
+  misses, the antenna stage, and the runs of the rebuilt flow.
 * ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and
   2.3 ns skew go, and the changes that follow.
 * ``signoff.csv``: the main figures of run route-h2, written by ``make

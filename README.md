@@ -31,6 +31,17 @@ patch, a testbench and a script; its timing trial on route-g's clock-tree
 database misses by 7.5 ns, and no late-change layout exists yet. The
 picture shows run route-h2.
 
+Since route-h2 the flow lays guides round the macros for any net whose
+global route crosses one, buffers the nets that design repair leaves over
+a slew or capacitance limit, and repairs antennas in a stage of its own
+(`runs/route_ninth.rst`). On route-h's routed database the new repair
+stage routed to 0 router violations (run route-h3), and the antenna stage
+cut the antenna nets from 2,062 to 46 but left 68 router violations on
+one store-data net across bank 1, which the next commit's detour also
+covers. Route-h3's databases were lost with the machine they ran on before
+a sign-off run; the block is being rebuilt from its sources (run
+route-i).
+
 ## Targets and measured results
 
 Figures name their run (`runs/README.rst`). Run route-h is `make route` in
@@ -61,8 +72,8 @@ figures come from the sign-off run of route-h2.
 | outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-h2 |
 | utilization, cells over core less macros | 45% | 18.7% (640,958 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-h2, route-c |
 | global route | no overflow | 1,843, 48.2% of the derated tracks (missed); 3,722 before the street corners' relief | route-h, route-g |
-| detailed route | no violation | repair stage: 122 router violations after 21 iterations, all on two store-data nets of bank 0 that cross bank 1 (route-h's own route: 48 after 21, 3 h 1 min on 10 threads) | route-h1, route-h |
-| antennas | none | 2,062 nets over the ratio; the antenna round stops its detailed route (DRT-0352), and run in a session of its own it put 12,669 diodes in and 82,063 violations into the first iteration (trial, `runs/route_eighth.rst`) | route-h2 |
+| detailed route | no violation | repair stage with guides round the macros: 0 router violations after 14 iterations; after the antenna stage 68, all on one store-data net of bank 0 inside bank 1 (no sign-off run); route-h1's repair stage: 122 after 21 iterations on two such nets (route-h's own route: 48 after 21, 3 h 1 min on 10 threads) | route-h3, route-h1, route-h |
+| antennas | none | 2,062 nets over the ratio in sign-off; the antenna stage (a diode at each violating pin, two rounds) left 46 nets (47 pins) by the router's check, 2,904 diodes, no sign-off run | route-h2, route-h3 |
 | slew, capacitance | Liberty's and the SDC's | 429 slew and 34 capacitance misses at ss after the repair stage (worst 3.561 ns at a repeater that detailed placement moved 1.1 mm from its load; 492.2 fF); 48 and 4 at tt | route-h2 |
 | DRC, LVS | clean | sign-off routing check 134 markers (4 shorts, to the supplies); deck DRC 31 (m1.2 13, m2.2 13, m2.7 1, m3.2 4); LVS 1 short (VPWR, VGND and store_data[27] of bank 0) and 863 wires touching bank 1's inner met1 and met2; every one on the two store-data nets of bank 0 across bank 1 | route-h2 |
 | power with the workload's activity | (reported) | 143.45 mW at tt, the sign-off command's figure (glitch power left out; the macros' power is only what their Liberty states) | route-h2 |
@@ -147,28 +158,24 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   and a 40 um east margin, the smallest tried whose global route came near
   clean (2,284 of overflow). An outline between 4.6 and 5.76 mm2 with the
   east margin was not tried.
-- Detailed routing now converges: route-h's route kept 48 violations after
-  21 iterations, against route-g's 1,557 after 11, once the right column's
-  street corners were kept free of cells (`runs/route_seventh.rst`). The
-  last six iterations took 10 to 25 minutes each on one spot: two
+- Detailed routing converges: route-h's route kept 48 violations after
+  21 iterations once the right column's street corners were kept free of
+  cells (`runs/route_seventh.rst`); its last six iterations worked on two
   store-data nets of bank 0 that the global route, allowed to keep
-  congestion, led straight across bank 1. Relief at the left column's
-  corners too (trial h4) moved the overflow into the centre, so it was not
-  kept; the global route still overflows by 1,843.
-- The repair stage (`flow/vma/repair.tcl`) runs to its end since the
-  extraction moved to a session of its own: the extractor had rewritten
-  every wire into multi-point paths that the router misread (DRT-1010).
-  Its setup repair was dropped (it moved no worst slack and disturbed
-  5,450 nets). Its detailed route leaves 122 violations, all on two
-  store-data nets of bank 0 whose global route crosses bank 1 even when
-  planned afresh; their drivers sit in the street and their loads behind
-  bank 1. A trial that lays their guides round bank 1
-  through the spine (`scripts/detour_trial.tcl` on the repair stage's
-  routed database) routed the die to 0 router violations in six
-  iterations; it is not part of the flow yet and has no sign-off run
-  (`runs/route_eighth.rst`).
-- Slew: design repair's repeaters are legalized up to 1,500 sites and 300
-  rows away; one clkbuf_1 ended 1.1 mm from its load (3.561 ns at ss).
+  congestion, led straight across bank 1. The repair, antenna and route
+  stages now lay guides round the macros for such nets
+  (`detour_macro_crossings` in `flow/vma/wires.tcl`); with them the repair
+  stage routed route-h's database to 0 violations (route-h3). Relief at
+  the left column's corners too (trial h4) moved the overflow into the
+  centre, so it was not kept; the global route still overflows by 1,843.
+- The repair stage (`flow/vma/repair.tcl`) extracts in a session of its
+  own (the extractor's multi-point paths were misread by the router,
+  DRT-1010) and runs no setup repair (it moved no worst slack and
+  disturbed 5,450 nets).
+- Slew: 429 misses at ss in route-h2, the worst a clkbuf_1 that design
+  repair placed 1.1 mm from its load (3.561 ns). The repair stage now
+  buffers each net still over a limit after design repair (127 of 131
+  nets in route-h3); no sign-off run has measured the result yet.
 - Timing: setup at ss on the extracted wires is -3.615 ns (route-h2).
   The worst paths run through the grant loop,
   which spreads at density 0.35 (design review row 21) and needs its logic
@@ -188,12 +195,12 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   promoted on placement estimates are the latest branches once routed, the
   gate leaves hold 1,134 of the slew misses, and 0.48 ns of the skew is
   derate (`runs/clock_tree_analysis.rst`).
-- Antennas: 2,062 nets break the rule (route-h2). The repair stage's
-  antenna round stops in its detailed route with DRT-0352 (its own
-  re-route flags the guides congested); run in a session of its own it
-  gets through but puts 12,669 diodes in, reroutes their nets globally and
-  leaves 82,063 violations after the first iteration. Route-f's five
-  rounds at global route had put 12,674 diodes in as well.
+- Antennas: 2,062 nets break the rule in route-h2. The antenna stage
+  (`flow/vma/antenna.tcl`) puts one diode at each violating pin and
+  reroutes only those nets; in route-h3 two rounds left 46 nets and 68
+  router violations on one net whose old guides crossed bank 1. From
+  `7100dff` each round first lays guides round the macros and there are
+  three rounds; that version has no finished run yet.
 - The testbench catches some stuck row-slot clock gates of the third row
   slot only in `test=random +seed=7` (found by the review of the lane-gate
   change, `runs/dataflow_trials.rst`); no directed test covers them.
