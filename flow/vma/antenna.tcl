@@ -139,7 +139,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     # bank 1 and left 68 shorts there after two rounds of 30 iterations.
     detour_macro_crossings $block $pitch
     drop_misread_wires $block
-    detailed_route -output_drc ${report_prefix}_drc_$round.rpt -verbose 1 \
+    detailed_route_mending_access $block 6 -output_drc ${report_prefix}_drc_$round.rpt -verbose 1 \
         -droute_end_iter $route_end_iteration
 }
 puts "antenna diodes: $total_diodes"

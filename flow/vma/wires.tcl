@@ -363,3 +363,60 @@ proc buffer_electrical_misses {corner report gate_buffer wire_buffer} {
     puts "electrical misses at $corner: [llength $pins] pins on [llength $nets] nets, [llength $buffered] nets buffered"
     return $buffered
 }
+
+# Detailed route that mends DRT-1231. On a routed database whose cells changed, the router
+# can stop with "Pin X does not have access point" on a pin whose net kept its wires (run
+# route-i's repair stage, _115788_/RESET_B, 13 minutes into the stage's route). The wires of
+# that pin's net are taken out, or where it has none those of the nets of the cells abutting
+# it, and the route starts again; the net is routed again inside its stored guides.
+proc detailed_route_mending_access {block attempts args} {
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins {}
+        foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            lappend pins $pin
+        }
+        if {![string match *DRT-1231* $message] || ![llength $pins]} {
+            error $message
+        }
+        foreach pin $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "router pin $pin: no such instance"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "router pin $pin: no such pin or net"
+            }
+            set nets [list [$iterm getNet]]
+            if {[[$iterm getNet] getWire] eq "NULL"} {
+                set box [$inst getBBox]
+                foreach other [$block getInsts] {
+                    set other_box [$other getBBox]
+                    if {[$other_box yMin] != [$box yMin]} continue
+                    if {[$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} continue
+                    foreach other_iterm [$other getITerms] {
+                        set net [$other_iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} {
+                            lappend nets $net
+                        }
+                    }
+                }
+            }
+            foreach net [lsort -unique $nets] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    puts "router pin $pin: wires of [$net getName] taken out"
+                }
+            }
+        }
+        drop_misread_wires $block
+    }
+    error "detailed route: pins without an access point after $attempts attempts"
+}
