@@ -58,8 +58,8 @@ $(eval $(call stamp,place,$(LIB) flow/vma/place.tcl flow/vma/scan_stitch.tcl $(S
 $(eval $(call stamp,cts,$(LIB) flow/vma/cts.tcl $(SDC),clock tree|placement and routing))
 $(eval $(call stamp,groute,$(LIB) flow/vma/groute.tcl,placement and routing|routing))
 $(eval $(call stamp,droute,$(LIB) flow/vma/droute.tcl flow/vma/wires.tcl,placement and routing|routing))
-$(eval $(call stamp,repair,$(LIB) flow/vma/repair.tcl flow/vma/wires.tcl flow/vma/extract.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
-$(eval $(call stamp,antenna,$(LIB) flow/vma/antenna.tcl flow/vma/wires.tcl,floorplan|placement and routing|routing))
+$(eval $(call stamp,repair,$(LIB) flow/vma/repair.tcl flow/vma/wires.tcl flow/vma/route_session.tcl flow/vma/extract.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
+$(eval $(call stamp,antenna,$(LIB) flow/vma/antenna.tcl flow/vma/wires.tcl flow/vma/route_session.tcl,floorplan|placement and routing|routing))
 $(eval $(call stamp,finish,$(LIB) flow/vma/finish.tcl flow/vma/timing_model.tcl flow/vma/stream.py $(SDC),hand-off))
 
 # run-time macro views

@@ -23,7 +23,44 @@ set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) :
 set report_prefix $reports_dir/antenna
 file mkdir $reports_dir
 
-read_db $in_db
+# Each round runs in a session of its own and routes in one more (route_in_own_session),
+# since a session holds one database and the router's mend of DRT-1231 needs a fresh one.
+# A round that finds no pin over the rule, and the check after the last round, write no
+# database.
+if {![info exists ::env(ANTENNA_ROUND)]} {
+    set current $in_db
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
+        set next $build_dir/6_antenna_$round.odb
+        file delete $next
+        exec env ANTENNA_ROUND=$round ANTENNA_ROUND_IN=$current ANTENNA_ROUND_OUT=$next \
+            openroad -threads [ord::thread_count] -no_init -exit $::env(FLOW_DIR)/vma/antenna.tcl \
+            >@ stdout 2>@ stderr
+        if {![file exists $next]} break
+        set current $next
+    }
+    read_db $current
+    set block [ord::get_db_block]
+    puts "antenna diodes: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] antenna_diode_*]]"
+
+    # A net named like an instance reads back from SPEF as that instance's pin (STA-1652), so
+    # such nets, which the clock tree's trim buffers of run route-e had, are renamed.
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+        }
+    }
+
+    # fill
+    set_placement_padding -global -left 0 -right 0
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    write_db $out_db
+    exit
+}
+
+set round $::env(ANTENNA_ROUND)
+read_db $::env(ANTENNA_ROUND_IN)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -63,98 +100,80 @@ proc box_centre {rect} {
     return [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}]]
 }
 
-set total_diodes 0
-for {set round 1} {$round <= $rounds + 1} {incr round} {
-    set report ${report_prefix}_$round.rpt
-    check_antennas -report_file $report
-    set pins [antenna_pins $report]
-    set nets {}
-    foreach triple $pins { lassign $triple n; if {$n ni $nets} { lappend nets $n } }
-    puts "antenna round $round: [llength $pins] pins on [llength $nets] nets over the rule"
-    if {![llength $pins] || $round > $rounds} break
+set total_diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] antenna_diode_*]]
+set report ${report_prefix}_$round.rpt
+check_antennas -report_file $report
+set pins [antenna_pins $report]
+set nets {}
+foreach triple $pins { lassign $triple n; if {$n ni $nets} { lappend nets $n } }
+puts "antenna round $round: [llength $pins] pins on [llength $nets] nets over the rule"
+if {![llength $pins] || $round > $rounds} exit
 
-    # one diode at each pin, placed on the pin, then legalized with every other cell locked
-    set diodes {}
-    foreach triple $pins {
-        lassign $triple name inst_name pin_name
-        set net [$block findNet $name]
-        set inst [$block findInst $inst_name]
-        if {$net eq "NULL" || $inst eq "NULL"} { error "$report: no net $name or instance $inst_name" }
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] ne $net} { error "$report: $inst_name/$pin_name is not on $name" }
-        lassign [box_centre [$iterm getBBox]] px py
-        incr total_diodes
-        set diode [odb::dbInst_create $block $diode_master "antenna_diode_$total_diodes"]
-        $diode setLocation $px $py
-        $diode setPlacementStatus PLACED
-        lappend diodes [list $diode $net $px $py [[$inst getMaster] isBlock]]
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_diode_* [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    foreach entry $diodes { [lindex $entry 0] setPlacementStatus PLACED }
-    set_placement_padding -global -left 0 -right 0
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement -max_displacement {200 100}
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-
-    # join each diode, drop its net's wires, and widen the guides to the diode's gcell
-    set held {}
-    set wider 0
-    set changed {}
-    foreach entry $diodes {
-        lassign $entry diode net px py macro_pin
-        if {[$net isDoNotTouch]} {
-            $net setDoNotTouch 0
-            lappend held $net
-        }
-        [$diode findITerm DIODE] connect $net
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        if {$net ni $changed} { lappend changed $net }
-        lassign [box_centre [$diode getBBox]] dx dy
-        lassign [gcell_box $px $py] ax0 ay0 ax1 ay1
-        lassign [gcell_box $dx $dy] bx0 by0 bx1 by1
-        set x0 [expr {min($ax0, $bx0)}]
-        set y0 [expr {min($ay0, $by0)}]
-        set x1 [expr {max($ax1, $bx1)}]
-        set y1 [expr {max($ay1, $by1)}]
-        set layers {li1 met1 met2}
-        if {$macro_pin} { lappend layers met3 met4 }
-        foreach layer_name $layers {
-            set layer [$tech findLayer $layer_name]
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-        }
-        if {$ax0 != $bx0 || $ay0 != $by0} { incr wider }
-    }
-    foreach net $held { $net setDoNotTouch 1 }
-    global_connect
-    puts "antenna round $round: [llength $diodes] diodes on [llength $changed] nets, $wider outside the pin's gcell"
-    # A net whose old guides crossed a macro goes round it: in run route-h3's first antenna
-    # stage, store_data[12] of bank 0 was routed again inside its route-stage guides over
-    # bank 1 and left 68 shorts there after two rounds of 30 iterations.
-    detour_macro_crossings $block $pitch
-    drop_misread_wires $block
-    detailed_route_mending_access $block 6 -output_drc ${report_prefix}_drc_$round.rpt -verbose 1 \
-        -droute_end_iter $route_end_iteration
+# one diode at each pin, placed on the pin, then legalized with every other cell locked
+set diodes {}
+foreach triple $pins {
+    lassign $triple name inst_name pin_name
+    set net [$block findNet $name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} { error "$report: no net $name or instance $inst_name" }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} { error "$report: $inst_name/$pin_name is not on $name" }
+    lassign [box_centre [$iterm getBBox]] px py
+    incr total_diodes
+    set diode [odb::dbInst_create $block $diode_master "antenna_diode_$total_diodes"]
+    $diode setLocation $px $py
+    $diode setPlacementStatus PLACED
+    lappend diodes [list $diode $net $px $py [[$inst getMaster] isBlock]]
 }
-puts "antenna diodes: $total_diodes"
-
-# A net named like an instance reads back from SPEF as that instance's pin (STA-1652), so
-# such nets, which the clock tree's trim buffers of run route-e had, are renamed.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_diode_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
-
-# fill
+foreach entry $diodes { [lindex $entry 0] setPlacementStatus PLACED }
 set_placement_padding -global -left 0 -right 0
-filler_placement $filler_cells
-global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {200 100}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-write_db $out_db
+
+# join each diode, drop its net's wires, and widen the guides to the diode's gcell
+set held {}
+set wider 0
+set changed {}
+foreach entry $diodes {
+    lassign $entry diode net px py macro_pin
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held $net
+    }
+    [$diode findITerm DIODE] connect $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$net ni $changed} { lappend changed $net }
+    lassign [box_centre [$diode getBBox]] dx dy
+    lassign [gcell_box $px $py] ax0 ay0 ax1 ay1
+    lassign [gcell_box $dx $dy] bx0 by0 bx1 by1
+    set x0 [expr {min($ax0, $bx0)}]
+    set y0 [expr {min($ay0, $by0)}]
+    set x1 [expr {max($ax1, $bx1)}]
+    set y1 [expr {max($ay1, $by1)}]
+    set layers {li1 met1 met2}
+    if {$macro_pin} { lappend layers met3 met4 }
+    foreach layer_name $layers {
+        set layer [$tech findLayer $layer_name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    if {$ax0 != $bx0 || $ay0 != $by0} { incr wider }
+}
+foreach net $held { $net setDoNotTouch 1 }
+global_connect
+puts "antenna round $round: [llength $diodes] diodes on [llength $changed] nets, $wider outside the pin's gcell"
+# A net whose old guides crossed a macro goes round it: in run route-h3's first antenna
+# stage, store_data[12] of bank 0 was routed again inside its route-stage guides over
+# bank 1 and left 68 shorts there after two rounds of 30 iterations.
+detour_macro_crossings $block $pitch
+drop_misread_wires $block
+set ::env(ROUTE_DRC) ${report_prefix}_drc_$round.rpt
+route_in_own_session $block $build_dir/6_antenna_${round}_placed.odb $::env(ANTENNA_ROUND_OUT) 6

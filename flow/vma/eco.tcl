@@ -556,8 +556,7 @@ if {$mode eq "trial"} {
         -congestion_report_file $reports_dir/eco_congestion.rpt
     detour_macro_crossings $block [um $gcell_pitch]
     drop_misread_wires $block
-    detailed_route_mending_access $block 6 -output_drc $reports_dir/eco_route_drc.rpt -verbose 1 \
-        -droute_end_iter $route_end_iteration
+    detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
     check_antennas -report_file $reports_dir/eco_antennas.rpt
 
     # fill

@@ -87,8 +87,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations $route_it
     -congestion_report_file $reports_dir/repair_congestion.rpt
 set detoured [detour_macro_crossings $block [um $gcell_pitch]]
 puts "guides laid round the macros for [llength $detoured] nets: $detoured"
-save_stage 6_repair_groute
-detailed_route_mending_access $block 6 -output_drc $reports_dir/repair_drc.rpt -verbose 1 \
-    -droute_end_iter $route_end_iteration
+
 # the routed repair, for the antenna stage (antenna.tcl), which also fills
-save_stage 6_repair_route
+set ::env(ROUTE_DRC) $reports_dir/repair_drc.rpt
+route_in_own_session $block $build_dir/6_repair_groute.odb $build_dir/6_repair_route.odb 6

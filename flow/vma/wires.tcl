@@ -364,26 +364,30 @@ proc buffer_electrical_misses {corner report gate_buffer wire_buffer} {
     return $buffered
 }
 
-# Detailed route that mends DRT-1231. On a routed database whose cells changed, the router
-# can stop with "Pin X does not have access point" on a pin whose net kept its wires (run
-# route-i's repair stage, _115788_/RESET_B, 13 minutes into the stage's route). The wires of
-# that pin's net are taken out, or where it has none those of the nets of the cells abutting
-# it, and the route starts again; the net is routed again inside its stored guides.
-proc detailed_route_mending_access {block attempts args} {
+# Detailed route in a session of its own, which mends DRT-1231. On a routed database whose
+# cells changed, the router can stop with "Pin X does not have access point" on a pin whose
+# net kept its wires (run route-i's repair stage, _115788_/RESET_B, 13 minutes into the
+# stage's route). A second route in the same session then reported the first one's 13,243
+# violations for 30 iterations without working on them, so each attempt is a session of its
+# own: the named pins' nets lose their wires here and the route starts again on the saved
+# database, inside the nets' stored guides.
+proc route_in_own_session {block in_db out_db attempts} {
+    set mends [file rootname $out_db].mends
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
+        write_db $in_db
+        file delete $mends $out_db
+        exec env ROUTE_IN=$in_db ROUTE_OUT=$out_db ROUTE_MENDS=$mends \
+            openroad -threads [ord::thread_count] -no_init -exit $::env(FLOW_DIR)/vma/route_session.tcl \
+            >@ stdout 2>@ stderr
+        if {[file exists $out_db]} {
             return
         }
-        set pins {}
-        foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-            lappend pins $pin
+        if {![file exists $mends]} {
+            error "route session wrote neither $out_db nor $mends"
         }
-        if {![string match *DRT-1231* $message] || ![llength $pins]} {
-            error $message
-        }
+        set f [open $mends]
+        set pins [read $f]
+        close $f
         foreach pin $pins {
             set split [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -394,29 +398,13 @@ proc detailed_route_mending_access {block attempts args} {
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 error "router pin $pin: no such pin or net"
             }
-            set nets [list [$iterm getNet]]
-            if {[[$iterm getNet] getWire] eq "NULL"} {
-                set box [$inst getBBox]
-                foreach other [$block getInsts] {
-                    set other_box [$other getBBox]
-                    if {[$other_box yMin] != [$box yMin]} continue
-                    if {[$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} continue
-                    foreach other_iterm [$other getITerms] {
-                        set net [$other_iterm getNet]
-                        if {$net ne "NULL" && ![$net isSpecial]} {
-                            lappend nets $net
-                        }
-                    }
-                }
+            set net [$iterm getNet]
+            if {[$net getWire] eq "NULL"} {
+                error "router pin $pin has no access point and its net [$net getName] has no wires"
             }
-            foreach net [lsort -unique $nets] {
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    puts "router pin $pin: wires of [$net getName] taken out"
-                }
-            }
+            odb::dbWire_destroy [$net getWire]
+            puts "router pin $pin: wires of [$net getName] taken out"
         }
-        drop_misread_wires $block
     }
     error "detailed route: pins without an access point after $attempts attempts"
 }
