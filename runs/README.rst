@@ -220,6 +220,8 @@ Records
   the mended repair stage, its antenna round, and sign-off after it.
 * ``route_ninth.rst``: guides round the macros, buffers on electrical
   misses, the antenna stage, and the runs of the rebuilt flow.
+* ``clock_tree_trials.rst``: trials of the clk tree's construction on
+  route-i's placement, and the construction chosen for the next run.
 * ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and
   2.3 ns skew go, and the changes that follow.
 * ``signoff.csv``: the main figures of run route-h2, written by ``make

@@ -102,3 +102,89 @@ An earlier trial of the same stage, on route-h1's routed repair (6
 threads): 2,844 diodes on 2,062 nets, router 24,957, 3,163, 2,311, 864,
 414, 273 and 238 violations (122 of them route-h1's own, on the two
 crossing nets), stopped there.
+
+Run route-i: every stage from the sources
+-----------------------------------------
+
+``make build/vma/6_final.odb THREADS=12`` in a checkout at ``1bc819a``
+on a new machine, every stage from the sources, with
+``ROUTE_END_ITERATION=20`` for the route stage. Synthesis, floorplan,
+grid, placement, clock tree and global route gave route-h's figures
+exactly, although route-h ran them on 5 threads.
+
+==============  =========  ====================================================
+stage           time       result
+==============  =========  ====================================================
+synthesis       100 s
+placement       346 s      HPWL 5.741 m after legalization
+clock tree      275 s      setup -0.555 ns (TNS -66.0 ns) at ss, hold +0.326
+                           ns at ss (route-h: the same)
+global route    638 s      overflow 1,843; setup -3.447 ns (TNS -1,964 ns) at
+                           ss after its repair, hold +0.079 ns at ff (route-h:
+                           the same)
+detailed route  2,217 s    guides laid round the macros for 18 nets; 0
+                           violations after 17 iterations; 7.644 m of wire,
+                           739,283 vias; 2,053 nets (2,844 pins) over an
+                           antenna rule
+==============  =========  ====================================================
+
+The route's violations by iteration were 53,606, 34,360, 33,453, 10,104,
+3,468, 1,350, 681, 479, 334, 255, 154, 121, 47, 29, 29, 13 and 0, against
+route-h's 61,938 in its first iteration and 48 after 21 (3 h 1 min on 10
+threads). The detour took in the store-data nets of banks 0, 4 and 7 that
+crossed a macro, three clock nets and seven other signal nets.
+
+The repair stage of ``1bc819a`` then stopped in its detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin _115788_/RESET_B does not have access point
+   Error: repair.tcl, 90 DRT-1231
+
+``_115788_`` is an sdfrtp_1 whose reset net (``net28560``, 20 pins) kept
+its wires through the repair; whether a cell placed near it took the
+pin's access was not found out (the nearest new cell, a buf_8 of the
+electrical fix in the row below, stands 3.2 um from the pin).
+
+- ``300aaea`` caught the error in the stage's session, took out the
+  wires of the pin's net and routed again. The second route started from
+  the first one's 13,243 violations and reported exactly that count in
+  each of its 30 iterations without working on them, then saved the
+  database with them. That run was stopped and its database is not used.
+- ``832fea7`` routes in a session of its own (``flow/vma/route_session.tcl``,
+  called by ``route_in_own_session`` in ``flow/vma/wires.tcl``). The stage
+  saves its database before the route; a session that stops on DRT-1231
+  hands the pins back, the stage takes out their nets' wires, saves again
+  and starts a new session. Each antenna round is now a session of its
+  own too, since a session can hold only one database.
+
+Both commits changed ``wires.tcl``, an input of the route stage, only by
+procedures that the route stage does not call, so the route stage's
+database was kept (its stamp was set back by hand) rather than routed
+again for 37 minutes.
+
+The repair stage of ``832fea7`` (1,277 s on 12 threads):
+
+- Design repair: 85 resizes and 10 buffers for 210 slew and 42
+  capacitance misses; then 404 pins on 131 nets still over a limit at ss,
+  127 of the nets buffered. Hold repair: 64 buffers. 1,542 nets changed
+  and lost their wires; guides laid round the macros for 3 of them.
+- The first route session stopped on ``_115788_/RESET_B`` as before; the
+  stage took out ``net28560``'s wires and the second session routed:
+  19,423, 3,238, 2,619, 583, 114, 70, 42, 41, 41, 8, 8 and 0 violations in
+  12 iterations. 7.679 m of wire, 746,541 vias.
+
+The antenna stage of ``832fea7`` (12 threads):
+
+==========  ============================  ======  ==========================
+round       violating pins (nets)         diodes  detailed route
+==========  ============================  ======  ==========================
+1           2,762 (2,017)                 2,762   27,364 to 0 violations
+2           127 (113)                     127     1,731 to 0
+3           55 (54)                       55      690 to 0
+after       41 (40)                       n/a     0
+==========  ============================  ======  ==========================
+
+1,060 of round 1's diodes ended outside their pin's gcell. With the guides
+round the macros before each round, no round left a router violation, and
+2,944 diodes stand in the final database.
