@@ -85,7 +85,7 @@ puts "replanned [llength $replanned] nets left in violation by the route stage: 
 drop_misread_wires $block
 global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
     -congestion_report_file $reports_dir/repair_congestion.rpt
-set detoured [detour_macro_crossings $block [um $gcell_pitch]]
+set detoured [detour_macro_crossings $block [um $gcell_pitch] [um $guide_reach]]
 puts "guides laid round the macros for [llength $detoured] nets: $detoured"
 
 # the routed repair, for the antenna stage (antenna.tcl), which also fills

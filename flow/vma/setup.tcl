@@ -150,6 +150,8 @@ set legalize_displacement {1500 300}
 # 10,931 after 10 in trial f3n (run route-d, stopped)
 set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 10}]
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 30}]
+# the incremental route's guides may reach this far beyond a net's pins (ten gcells)
+set guide_reach 69
 set antenna_diode sky130_fd_sc_hd__diode_2
 # Antenna repair waits for the detailed route's wires. Five rounds on the global route's wires
 # in run route-f put 12,674 diodes on 2,636 nets (up to 27 on one net, 1,071 of them on the

@@ -125,18 +125,56 @@ proc guides_cross_macro {net boxes inset} {
     return 0
 }
 
-proc detour_macro_crossings {block pitch} {
+# guides that reach more than reach beyond the box of the net's pins
+proc guides_stray {net reach} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {![llength $boxes]} {
+        return 0
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]
+    foreach guide [$net getGuides] {
+        set g [$guide getBox]
+        if {[$g xMin] < $x0 - $reach || [$g yMin] < $y0 - $reach ||
+            [$g xMax] > $x1 + $reach || [$g yMax] > $y1 + $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# With reach above 0, nets whose guides stray further than that from their pins are planned
+# again the same way. The repair stage's incremental global route, allowed to keep
+# congestion, led changed nets far round it: in run route-i the guides of net24855, whose
+# pins lie within 87 x 253 um, reached the die's east edge 700 um away, and its route grew
+# from 498 to 3,735 um (7.064 ns of slew at ss in sign-off).
+proc detour_macro_crossings {block pitch {reach 0}} {
     set tech [[ord::get_db] getTech]
     set boxes [macro_boxes $block]
     set die [$block getDieArea]
     set nx [expr {([$die xMax] + $pitch - 1) / $pitch}]
     set ny [expr {([$die yMax] + $pitch - 1) / $pitch}]
     set crossing {}
+    set strays 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
         if {[guides_cross_macro $net $boxes [expr {2 * $pitch}]]} {
             lappend crossing $net
+        } elseif {$reach > 0 && [llength [$net getGuides]] && [guides_stray $net $reach]} {
+            lappend crossing $net
+            incr strays
         }
+    }
+    if {$reach > 0} {
+        puts "guides straying more than [to_um $reach] um from their pins: $strays nets"
     }
     if {![llength $crossing]} {
         puts "guides across a macro: none"
