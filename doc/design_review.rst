@@ -10,8 +10,9 @@ route outline (``runs/dataflow_trials.rst``), whose figures come from trial
 G1e35 after the clock tree. Row 26 comes from the records of run route-g
 (``runs/route_seventh.rst``), rows 27 to 29 from those of runs route-h1 and
 route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``),
-rows 30 and 31 from those of run route-h3 (``runs/route_ninth.rst``).
-Rows 21, 22, 25 and 28 to 31 are open. Bench runs
+rows 30 and 31 from those of run route-h3 and row 32 from those of runs
+route-i and route-i1 (``runs/route_ninth.rst``). Rows 21, 22, 25, 29, 31
+and 32 are open. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -344,13 +345,13 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        behind bank 1, and the global route leads both across bank 1, also
        when the two nets are planned afresh on the routed database.
      - serious
-     - Open until a sign-off run shows it. The route, repair, antenna and
-       late-change stages lay guides round the macros for every net whose
-       guides cross one (``detour_macro_crossings`` in
-       ``flow/vma/wires.tcl``); run route-h3's repair stage, with four such
-       nets, routed to 0 router violations in 14 iterations.
-     - sign-off ``routing``, ``drc``, ``lvs`` of run route-h2; router report
-       of run route-h3
+     - The route, repair, antenna and late-change stages lay guides round
+       the macros for every net whose guides cross one
+       (``detour_macro_crossings`` in ``flow/vma/wires.tcl``). Run route-i
+       routed to 0 router violations in every stage, and its sign-off
+       found no routing marker, DRC violation or LVS fault.
+     - sign-off ``routing``, ``drc``, ``lvs`` of runs route-i1 and
+       route-i1r
    * - 30
      - Route-h3's antenna stage left 68 router violations on
        ``memory[0].bank_unit.sram.store_data[12]`` inside bank 1: a round
@@ -358,19 +359,38 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        and diodes, and the router also reused the net's old guides, which
        cross bank 1.
      - serious
-     - Open until a run shows it: from ``7100dff`` each round lays guides
-       round the macros before its detailed route.
-     - router report of the antenna stage (``antenna_drc_N.rpt``)
+     - From ``7100dff`` each round lays guides round the macros before its
+       detailed route. In run route-i each of the three rounds routed to 0
+       router violations, and 40 antenna nets remain in sign-off.
+     - router report of the antenna stage (``antenna_drc_N.rpt``) and
+       sign-off ``antenna`` of run route-i1
    * - 31
      - ``repair_design`` leaves nets over the slew limit in its own timing
        (373 of 755 pins in a trial on route-h's routed database; one
        o211ai_4 drove 0.261 pF of routed wire to loads 278 um away, 2.86 ns),
        and route-h2 kept 429 slew misses at ss.
      - serious
-     - Open until a sign-off run measures it: the repair stage buffers
-       each net still over a limit after ``repair_design``
-       (``buffer_electrical_misses``; 127 of 131 nets in route-h3).
+     - Open. The repair stage buffers each net still over a limit after
+       ``repair_design`` (``buffer_electrical_misses``; 127 of 131 nets in
+       route-i), but one buffer a net does not shorten a long wire: in
+       route-i1, 30 of the 61 nets over the slew limit at ss are driven by
+       those buffers, and the worst is 7.064 ns (row 32). Repeaters along
+       the wire and a buffer for each cluster of loads are needed.
      - sign-off ``electrical``
+   * - 32
+     - Route-i1's setup at ss is -5.911 ns against route-h2's -3.615 ns,
+       and its worst slew 7.064 ns against 3.561 ns. The repair stage's
+       incremental global route, allowed to keep congestion, led the nets
+       it changed far round it: the guides of ``net24855``, whose pins lie
+       within 87 x 253 um, reached the die's east edge 700 um away, and its
+       route grew from 498 to 3,735 um. The worst path passes
+       ``electrical_buffer_2``, whose guides reach 750 um beyond its pins.
+     - serious
+     - Open until a run shows it: from ``6a9f3c3`` the repair stage plans
+       every net whose guides stray more than 69 um from its pins again
+       round the macros, ignoring congestion, and leaves the congestion to
+       the detailed router.
+     - sign-off ``slack`` and ``electrical`` of run route-i1
    * - 29
      - The clk tree has 6.047 ns insertion and 2.320 ns skew at ss (route-h2)
        against 2.5 and 0.25 ns. Cells take 5.6 of 6.0 ns over six to nine

@@ -33,6 +33,8 @@ route-h1    (28)      repair (29)     n/a        n/a       n/a      n/a         
 route-h2    (28)      sign-off (30)   -3.615     -1,604    +0.096   n/a          31 (31)    640,958, 18.7%
 route-h3    (32)      repair (33)     n/a        n/a       n/a      n/a          0          n/a
 route-h3    (32)      antenna (34)    n/a        n/a       n/a      n/a          68         n/a
+route-i     (35)      final (36)      -3.447     -1,964    +0.079   1,843        0          n/a
+route-i1    (35)      sign-off (37)   -5.911     -2,623    +0.091   1,843        0 (38)     642,874, 18.7%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -187,6 +189,24 @@ with their machine; no sign-off run. In ``route_ninth.rst``.
 all on one net inside bank 1; the router's antenna check left 47 pins on
 46 nets.
 
+(35) ``make build/vma/6_final.odb THREADS=12`` on a new machine, every stage
+from the sources: to the route stage at ``1bc819a`` with
+``ROUTE_END_ITERATION=20``, the repair and antenna stages at ``832fea7``.
+route-i1 is ``make signoff THREADS=12 RECORD=--record`` at ``548657d`` on
+its final database. In ``route_ninth.rst``.
+
+(36) Timing and hold are the global route's after its repair (ss, ff); DRC
+is the router's count after the route stage, the repair stage and each of
+three antenna rounds.
+
+(37) As (26), on route-i's final database. Hold is the worst over all
+corners and modes (tt).
+
+(38) The deck's DRC; the sign-off routing check and LVS also found
+nothing. The command said SIGNOFF FAIL only because the pending rows of
+routing, DRC and LVS were still listed; with them removed, ``signoff run
+--only routing,drc,lvs`` passed all three (route-i1r).
+
 Records
 -------
 
@@ -224,7 +244,7 @@ Records
   route-i's placement, and the construction chosen for the next run.
 * ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and
   2.3 ns skew go, and the changes that follow.
-* ``signoff.csv``: the main figures of run route-h2, written by ``make
+* ``signoff.csv``: the main figures of run route-i1, written by ``make
   signoff RECORD=--record`` (``signoff run signoff/vma.toml --record``) on
   its database and read by the sign-off command's ``record`` check; it is
   not edited by hand.

@@ -188,3 +188,62 @@ after       41 (40)                       n/a     0
 1,060 of round 1's diodes ended outside their pin's gcell. With the guides
 round the macros before each round, no round left a router violation, and
 2,944 diodes stand in the final database.
+
+Run route-i1: sign-off of route-i
+---------------------------------
+
+``make signoff THREADS=12 RECORD=--record`` in the checkout at
+``548657d`` on route-i's final database (the flow's inputs as at
+``832fea7``). The command said SIGNOFF FAIL with routing, DRC and LVS
+failed, but each of the three failed only on its pending row ("nothing
+fails under the pending row: remove the row"): the routing check, the DRC
+deck and LVS found nothing. With those rows removed, ``signoff run
+--only routing,drc,lvs`` passed all three (run route-i1r), so the verdict
+on the rest stands as SIGNOFF OPEN: antenna, slack, clocks, electrical and
+the die-area goal. ``runs/signoff.csv`` is now route-i1's.
+
+=========================  ==================================  ==================================
+figure                     route-h2                            route-i1
+=========================  ==================================  ==================================
+routing check markers      134 (4 shorts, to the supplies)     0
+deck DRC                   31                                  0
+LVS                        1 short, 863 edge faults            clean
+antennas                   2,062 nets                          40 nets (worst ratio 1,062 on met1)
+setup, func, ss            -3.615 ns, 900 endpoints            -5.911 ns, 1,017 endpoints, TNS -2,623
+setup, func, tt / ff       +2.558 / +3.652 ns                  +2.155 / +3.369 ns
+hold, ss / tt / ff         +0.104 / +0.096 / +0.099 ns         +0.110 / +0.091 / +0.095 ns
+slew, capacitance at ss    429, 34 (worst 3.561 ns)            301, 19 (worst 7.064 ns, 736 fF)
+slew, capacitance at tt    48, 4                               90, 5
+clk insertion, skew (ss)   6.047, 2.320 ns                     6.076, 2.341 ns
+port skew, tt clock slew   0.617 ns, 1,145 pins (578.45 ps)    0.621 ns, 1,170 pins (573.22 ps)
+power (tt), IR drop        143.45 mW, 1.96 mV (0.11%)          143.91 mW, 1.96 mV (0.11%)
+utilization                18.7% (640,958 um2)                 18.7% (642,874 um2)
+=========================  ==================================  ==================================
+
+The guides round the macros closed routing, DRC and LVS: every fault of
+route-h2 was on nets led across a macro. The antenna stage closed all but
+40 nets; the three worst ratios are on met1 (1,062, 679 and 417 against
+400).
+
+The electrical fix made slew and setup worse. Of the 61 nets over the
+slew limit at ss, 30 are driven by the repair stage's electrical buffers.
+One buffer a net moves the driving point and leaves the long wire and the
+spread loads: ``electrical_net_27`` (a buf_12, five pins over 1,055 um of
+height) reads 5.7 ns, and several two-pin nets driven by a buf_8 stay over
+the limit. The worst path of the grant loop now passes
+``electrical_buffer_2`` (a buf_12 on 818 fF over 370 x 600 um), whose far
+load, an a221oi_1, takes 4.195 ns from a 5.1 ns input slew:
+
+.. code-block:: text
+
+     8  818.2888    0.1965    0.4197   13.5876 v electrical_buffer_2/X (sky130_fd_sc_hd__buf_12)
+     1    5.4948    0.9942    4.1953   17.7830 ^ _079869_/Y (sky130_fd_sc_hd__a221oi_1)
+   ...
+                                       -5.9106   slack (VIOLATED)
+
+Other misses are on nets that the repair stage rerouted: ``net24855``,
+a buf_2 placed at placement with eleven loads, grew from 754 to 1,262 um
+of wire when detailed placement moved two of its loads by a few sites, and
+reads 7.064 ns. The next repair needs repeaters along long wires and a
+buffer for each cluster of loads, sized from the routed wire, and the
+electrical buffer of one per net comes out.

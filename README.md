@@ -11,78 +11,73 @@ register ring in their own 25 MHz clock domain.
 
 ![routed layout](runs/route_layout.png)
 
-The block has been rebuilt from its sources through detailed routing in
-run route-h, its repair stage has run on that routed database (run
-route-h1), and the sign-off command and the project's own checks have run
-on the result (run route-h2). It is **not signed off**: SIGNOFF OPEN, 21
-checks passed, open on routing, antennas, DRC, LVS, slack, clocks,
-electrical and the die-area goal. The set outline for 45% utilization did
-not route after three attempts (floorplan, routing resources, data flow),
-so the block is built on a route outline of 2,104.8 x 2,736.24 um (1.57
-times the set die area, 18.7% utilization). Every routing marker, DRC
-violation and LVS fault of route-h2 lies on two store-data nets of bank 0
-that the global route leads across bank 1; the rest of the die routes
-clean. Hold passes at every corner. Setup at ss misses by 3.6 ns in the
-grant loop; the clock tree (6.0 ns insertion, 2.3 ns skew, analysed in
-`runs/clock_tree_analysis.rst`), 2,062 antenna nets, 429 slew misses, the
-late change's timing, the utilization and the die area miss their
-targets; every miss stands in `signoff/pending`. The late change has a
-patch, a testbench and a script; its timing trial on route-g's clock-tree
-database misses by 7.5 ns, and no late-change layout exists yet. The
-picture shows run route-h2.
+The block has been rebuilt from its sources to its final database in run
+route-i (commit `832fea7` for the flow), and the sign-off command and the
+project's own checks have run on it (run route-i1). It is **not signed
+off**. Routing, the DRC deck and LVS are clean, hold passes at every
+corner in both modes, and 21 further checks pass. Open are antennas (40
+nets), setup (-5.9 ns at ss in the grant loop), clocks, electrical (301
+slew misses at ss) and the die-area goal. The command's verdict was SIGNOFF
+FAIL only because the pending rows of routing, DRC and LVS were still
+listed while those checks found nothing; with the rows removed the three
+checks pass (run route-i1r), which leaves the verdict SIGNOFF OPEN.
 
-Since route-h2 the flow lays guides round the macros for any net whose
-global route crosses one, buffers the nets that design repair leaves over
-a slew or capacitance limit, and repairs antennas in a stage of its own
-(`runs/route_ninth.rst`). On route-h's routed database the new repair
-stage routed to 0 router violations (run route-h3), and the antenna stage
-cut the antenna nets from 2,062 to 46 but left 68 router violations on
-one store-data net across bank 1, which the next commit's detour also
-covers. Route-h3's databases were lost with the machine they ran on before
-a sign-off run; the block is being rebuilt from its sources (run
-route-i).
+The set outline for 45% utilization did not route after three attempts
+(floorplan, routing resources, data flow), so the block is built on a
+route outline of 2,104.8 x 2,736.24 um (1.57 times the set die area, 18.7%
+utilization). The clock tree (6.1 ns insertion, 2.3 ns skew at ss), the
+late change's timing, the utilization and the die area miss their targets
+too. Every miss stands in `signoff/pending`. Setup and slew are worse than
+in route-h2 (-3.6 ns, 429 misses) because the repair stage's incremental
+global route led the nets that it changed far round its congestion, and
+the one buffer a net of its electrical fix does not shorten such wires
+(`runs/route_ninth.rst`). A clock-tree construction chosen by trials
+(`runs/clock_tree_trials.rst`) cuts insertion and skew at global route
+from 6.0 and 2.2 ns to 4.8 and 1.1 ns and is not yet in a routed run. The
+late change has a patch, a testbench and a script; its timing trial on
+route-g's clock-tree database misses by 7.5 ns, and no late-change layout
+has passed its route yet. The picture shows run route-i.
 
 ## Targets and measured results
 
-Figures name their run (`runs/README.rst`). Run route-h is `make route` in
-a checkout at `ae13288`, placement to global route on 5 threads and the
-detailed route on 10 with `ROUTE_END_ITERATION=20`; route-h0 is `make
-signoff` on its routed database without the repair stage
-(`runs/route_seventh.rst`). Run route-h1 is `make repair` on route-h's
-routed database in a checkout at `8f903f7` (12 threads,
-`ROUTE_END_ITERATION=20`, `ANTENNA_ROUTE_ROUNDS=0`), and route-h2 is `make
-signoff THREADS=8 RECORD=--record` on its result (`runs/route_eighth.rst`).
-Run route-g is `make route` in a checkout at `c632d31` with its detailed
-route limited to 8 iterations; route-g0 is `make signoff` on it without
-the repair stage (`runs/route_sixth.rst`). Bench, coverage and mutant
-figures come from the sign-off run of route-h2.
+Figures name their run (`runs/README.rst`). Run route-i is `make
+build/vma/6_final.odb THREADS=12` on a new machine, every stage from the
+sources: synthesis to the route stage at `1bc819a` (`ROUTE_END_ITERATION=20`),
+the repair and antenna stages at `832fea7`, whose changes to the route
+stage's inputs are procedures that it does not call. Route-i1 is `make
+signoff THREADS=12 RECORD=--record` on its final database in a checkout at
+`548657d`, and route-i1r is `signoff run --only routing,drc,lvs` after the
+three pending rows were removed (`runs/route_ninth.rst`). Runs route-h1 to
+route-h3 are the earlier repair stages and sign-off on route-h's routed
+database (`runs/route_eighth.rst`, `runs/route_ninth.rst`). Bench,
+coverage and mutant figures come from the sign-off run of route-i1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires after the repair stage: func -3.615 ns WNS, TNS -1,604 ns (900 of 16,753 endpoints), +2.558 ns at tt, +3.652 ns at ff; global route after its repair -3.447 ns | route-h2, route-h |
-| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: +0.104 ns at ss, +0.096 ns at tt, +0.099 ns at ff (met) | route-h2 |
-| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-h2 |
-| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-h2 |
-| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 6.047 ns, skew 2.320 ns at ss (missed); port skew 0.617 ns on 1 of 720 port registers; 1,145 clock pins over 150 ps at tt (578.45 ps); ring_clk 0.843 ns, 0.107 ns (met) | route-h2 |
+| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires: func -5.911 ns WNS, TNS -2,623 ns (1,017 of 16,753 endpoints), +2.155 ns at tt, +3.369 ns at ff (route-h2: -3.615 ns); global route after its repair -3.447 ns | route-i1, route-i |
+| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: +0.110 ns at ss, +0.091 ns at tt, +0.095 ns at ff (met) | route-i1 |
+| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-i1 |
+| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-i1 |
+| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 6.076 ns, skew 2.341 ns at ss (missed); port skew 0.621 ns on 1 of 720 port registers; 1,170 clock pins over 150 ps at tt (573.22 ps); ring_clk 0.845 ns, 0.106 ns (met); the chosen construction reads 4.799 ns and 1.068 ns at global route (trial) | route-i1, `runs/clock_tree_trials.rst` |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
-| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-h2 |
-| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-3.615 to -0.788 ns); the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-h2, `runs/eco_trial.rst` |
-| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-h2 |
-| utilization, cells over core less macros | 45% | 18.7% (640,958 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-h2, route-c |
-| global route | no overflow | 1,843, 48.2% of the derated tracks (missed); 3,722 before the street corners' relief | route-h, route-g |
-| detailed route | no violation | repair stage with guides round the macros: 0 router violations after 14 iterations; after the antenna stage 68, all on one store-data net of bank 0 inside bank 1 (no sign-off run); route-h1's repair stage: 122 after 21 iterations on two such nets (route-h's own route: 48 after 21, 3 h 1 min on 10 threads) | route-h3, route-h1, route-h |
-| antennas | none | 2,062 nets over the ratio in sign-off; the antenna stage (a diode at each violating pin, two rounds) left 46 nets (47 pins) by the router's check, 2,904 diodes, no sign-off run | route-h2, route-h3 |
-| slew, capacitance | Liberty's and the SDC's | 429 slew and 34 capacitance misses at ss after the repair stage (worst 3.561 ns at a repeater that detailed placement moved 1.1 mm from its load; 492.2 fF); 48 and 4 at tt | route-h2 |
-| DRC, LVS | clean | sign-off routing check 134 markers (4 shorts, to the supplies); deck DRC 31 (m1.2 13, m2.2 13, m2.7 1, m3.2 4); LVS 1 short (VPWR, VGND and store_data[27] of bank 0) and 863 wires touching bank 1's inner met1 and met2; every one on the two store-data nets of bank 0 across bank 1 | route-h2 |
-| power with the workload's activity | (reported) | 143.45 mW at tt, the sign-off command's figure (glitch power left out; the macros' power is only what their Liberty states) | route-h2 |
-| layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4 in 70,530 nets), grid on met5 | route-e0 |
-| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV on VGND | route-h2 |
-| size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-e0 |
-| coverage | 90% of lines and branches | 100% and 100% | route-h2 |
-| mutants | 85% overall, 70% in control | 96.7% and 95% | route-e0 |
-| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-h2 |
+| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-i1 |
+| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-5.911 to -0.852 ns); the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-i1, `runs/eco_trial.rst` |
+| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,317 um2 (missed) | route-i1 |
+| utilization, cells over core less macros | 45% | 18.7% (642,874 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-i1, route-c |
+| global route | no overflow | 1,843, 48.2% of the derated tracks (missed); 3,722 before the street corners' relief | route-i, route-h, route-g |
+| detailed route | no violation | 0 router violations after the route stage (17 iterations, 37 min on 12 threads), the repair stage and each of three antenna rounds | route-i |
+| antennas | none | 40 nets over the ratio (worst 1,062 against 400 on met1) after three antenna rounds and 2,944 diodes (route-h2: 2,062 nets) | route-i1 |
+| slew, capacitance | Liberty's and the SDC's | 301 slew and 19 capacitance misses at ss (worst 7.064 ns, 736 fF), 90 and 5 at tt; half the nets over the limit are driven by the repair stage's electrical buffers, and others were rerouted far round congestion | route-i1 |
+| DRC, LVS | clean | sign-off routing check, DRC deck and LVS clean (0 markers, 0 violations, no fault) | route-i1, route-i1r |
+| power with the workload's activity | (reported) | 143.91 mW at tt, the sign-off command's figure (glitch power left out; the macros' power is only what their Liberty states) | route-i1 |
+| layers | met1 to met4 signals, met5 grid | met1 to met4 (no signal point above met4 in 76,539 routed nets), grid on met5 | route-i1 |
+| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV (0.09%) on VGND | route-i1 |
+| size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-i1 |
+| coverage | 90% of lines and branches | pass (100% and 100% in route-h2) | route-i1, route-h2 |
+| mutants | 85% overall, 70% in control | 96.7% (29 of 30) and 95% (19 of 20) | route-i1 |
+| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-i1 |
 | late change's function | withhold on a same-row load and store, retry bound | ECO bench 16 of 16 (mailbox, repeated collision, best-effort slot, budgets, latency), base bench unchanged 16 of 16 | bench of `00f6e78` |
 
 Timing rests on the macro's typical-only Liberty view and is an estimate.
@@ -158,28 +153,27 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   and a 40 um east margin, the smallest tried whose global route came near
   clean (2,284 of overflow). An outline between 4.6 and 5.76 mm2 with the
   east margin was not tried.
-- Detailed routing converges: route-h's route kept 48 violations after
-  21 iterations once the right column's street corners were kept free of
-  cells (`runs/route_seventh.rst`); its last six iterations worked on two
-  store-data nets of bank 0 that the global route, allowed to keep
-  congestion, led straight across bank 1. The repair, antenna and route
-  stages now lay guides round the macros for such nets
-  (`detour_macro_crossings` in `flow/vma/wires.tcl`); with them the repair
-  stage routed route-h's database to 0 violations (route-h3). Relief at
-  the left column's corners too (trial h4) moved the overflow into the
-  centre, so it was not kept; the global route still overflows by 1,843.
+- Routing, DRC and LVS are clean since the route, repair, antenna and
+  late-change stages lay guides round the macros for any net whose global
+  route crosses one (`detour_macro_crossings` in `flow/vma/wires.tcl`);
+  the route stage then reached 0 violations in 17 iterations (route-i).
+  The global route still overflows by 1,843.
 - The repair stage (`flow/vma/repair.tcl`) extracts in a session of its
   own (the extractor's multi-point paths were misread by the router,
-  DRT-1010) and runs no setup repair (it moved no worst slack and
-  disturbed 5,450 nets).
-- Slew: 429 misses at ss in route-h2, the worst a clkbuf_1 that design
-  repair placed 1.1 mm from its load (3.561 ns). The repair stage now
-  buffers each net still over a limit after design repair (127 of 131
-  nets in route-h3); no sign-off run has measured the result yet.
-- Timing: setup at ss on the extracted wires is -3.615 ns (route-h2).
-  The worst paths run through the grant loop,
-  which spreads at density 0.35 (design review row 21) and needs its logic
-  held at the centre.
+  DRT-1010), runs no setup repair, and routes in a session of its own that
+  mends DRT-1231 (a kept wire leaving a pin without an access point).
+- Slew and setup: the repair stage's incremental global route led the
+  nets it changed far round its congestion (net24855 grew from 498 to
+  3,735 um of route), and its electrical fix, one buffer a net, does not
+  shorten long wires; 30 of the 61 nets over the slew limit are driven by
+  those buffers, and the worst setup path passes one (route-i1). From
+  `6a9f3c3` the stage plans again every net whose guides stray more than
+  69 um from its pins; that change has no finished run yet. Repeaters
+  along long wires and a buffer for each cluster of loads are still to
+  come, and the one-buffer fix is to go.
+- Timing: setup at ss on the extracted wires is -5.911 ns (route-i1). The
+  worst paths run through the grant loop, which spreads at density 0.35
+  (design review row 21) and needs its logic held at the centre.
 - The late change does not fit the base's timing: its trial on route-g's
   clock-tree database misses setup by 7.512 ns at ss (4.334 ns on the set
   outline), because the granted rows are selected after the grant inside
@@ -189,18 +183,18 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   databases, and both runs were stopped in their detailed route with 3,528
   and 4,779 violations round the 184 new cells at the arbiter; there is no
   late-change layout yet.
-- The clock tree misses 2.5 ns insertion and 0.25 ns skew (6.047 ns and
-  2.320 ns in route-h2) and 150 ps clock slew on 1,145 pins (design review
-  row 22). Cells take 5.6 of the 6.0 ns over six to nine stages; the gates
-  promoted on placement estimates are the latest branches once routed, the
-  gate leaves hold 1,134 of the slew misses, and 0.48 ns of the skew is
-  derate (`runs/clock_tree_analysis.rst`).
-- Antennas: 2,062 nets break the rule in route-h2. The antenna stage
-  (`flow/vma/antenna.tcl`) puts one diode at each violating pin and
-  reroutes only those nets; in route-h3 two rounds left 46 nets and 68
-  router violations on one net whose old guides crossed bank 1. From
-  `7100dff` each round first lays guides round the macros and there are
-  three rounds; that version has no finished run yet.
+- The clock tree misses 2.5 ns insertion and 0.25 ns skew (6.076 ns and
+  2.341 ns in route-i1) and 150 ps clock slew on 1,170 pins (design review
+  row 22). Trials on route-i's placement chose gate copies of at most 8
+  flops within 60 um that drive their flops directly, no promotion of late
+  gates and a clock wire estimate fitted to the routed clock nets: 4.799
+  ns and 1.068 ns at global route against 6.010 and 2.228, and 52 clock
+  pins over 150 ps against 1,888 (`runs/clock_tree_trials.rst`). The free
+  tree's eight clkbuf_16 stages set the floor, so the targets need fewer
+  stages or a clock entry nearer the sinks' centre.
+- Antennas: 40 nets break the rule after the antenna stage's three rounds
+  (route-i1); the three worst ratios are on met1 (1,062, 679 and 417
+  against 400).
 - The testbench catches some stuck row-slot clock gates of the third row
   slot only in `test=random +seed=7` (found by the review of the lane-gate
   change, `runs/dataflow_trials.rst`); no directed test covers them.
