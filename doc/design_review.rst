@@ -399,8 +399,13 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        clock pins over 150 ps at tt are behind gate leaves; 0.484 ns of the
        skew is the 5% derates.
      - serious
-     - Open. Gate copies that drive about 16 flops of their own slot with
-       no leaf buffer, no promotion on estimates, a clock wire estimate
-       fitted to the routed clock nets, one root with a repeater on the
-       2.2 mm trunk, and fewer H-tree levels (``runs/clock_tree_analysis.rst``).
+     - Open. Trials on route-i's placement (``runs/clock_tree_trials.rst``)
+       chose gate copies of at most 8 flops within 60 um that drive their
+       flops with no leaf buffer, no promotion of late gates and a clock
+       wire estimate fitted to the routed clock nets: 4.799 ns and 1.068 ns
+       on the global route against 6.010 and 2.228 ns, and 52 clock pins
+       over 150 ps at tt against 1,888. A repeater on the trunk and fewer
+       H-tree levels gained nothing. The free tree's eight clkbuf_16 stages
+       now set the floor, so the targets need fewer stages or a clock entry
+       nearer the sinks' centre.
      - ``scripts/check_clock_tree.tcl`` in ``make signoff``

@@ -784,8 +784,9 @@ spine end and ``clk1`` at the outer end of its ``dout1`` edge, and both ends
 of every macro are leaves. The queue has one ``vma_clock_gate`` per row slot
 (12 at ``QUEUE_ROWS`` = 3), each driving the 425 flops of its slot. Because
 those flops lie along the whole street, the flow copies each gate after
-placement for every group of about 60 of its flops, grouped by position, and
-puts each copy at the centre of its group (84 gates at ``QUEUE_ROWS`` = 3).
+placement for every group of at most 8 of its flops within 60 um each way,
+and puts each copy at the centre of its group (1,780 gates at
+``QUEUE_ROWS`` = 3 on run route-i's placement).
 Every copy shares the gate's enable and test enable, so the function and the
 scan behaviour are those of one gate per row slot.
 ``ring_clk`` enters at the south end of the spine and drives only the ring
@@ -811,18 +812,23 @@ has about a hundred flops in one region. Insertion delay costs the ports
 nothing, so its bound only keeps the tree to about eight buffer levels of
 0.25 ns.
 
-The gate copies are cut by count into equal groups of flops, and each copy
-drives one level of leaf buffers of at most 20 flops. The copies have a
+Each gate copy drives its flops directly, with no leaf buffer below it. A
+slot's flops lie among those of the other eleven slots, and an sdlclkp_4
+reaches the 150 ps slew limit at tt near 47 fF, so the groups are small.
+The copies have a
 tree of their own, built after the free flops' tree, so that the tool does
 not balance them against the free flops through extra root buffers. The
 macro clock pins are taken off before the tree and hung on the nearest
 register leaf after it. Every ``clk0`` pin lies within 250 um of a leaf,
 and the four outer ``clk1`` pins, which lay 540 to 680 um from any leaf on
-the set outline, get a buffer of their own. Leaves that arrive early get a buffer ahead of them (0.21 ns
-at ss), and late gate copies move one level up the gate tree. On the
-1,879.8 x 2,443.74 um outline's placement (run route-d) this took the flops' arrivals from 2.53 to 3.13
-ns down to 2.25 to 2.77 ns (placement estimates at ss), and the hold
-buffers from 794 to 495.
+the set outline, get a buffer of their own. Leaves that arrive early get a
+buffer ahead of them (0.21 ns at ss). The tree is built and trimmed on a
+clock wire estimate fitted to routed clock nets: 1.26 times the layer
+estimate inside the tree and 1.25 times on the leaf and gate nets. On run
+route-i's placement this construction reads 4.799 ns of insertion and
+1.068 ns of skew at ss on the global route, against 6.010 ns and 2.228 ns
+for gate copies of about 60 flops with a level of leaf buffers and late
+copies moved up the gate tree.
 
 Power grid
 ----------

@@ -1,25 +1,40 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/vma/setup.tcl
 
+# clock wire estimate
+# The committed tree's clock nets, routed and extracted at ss, carry 1.26 times the
+# estimated wire inside the tree and 1.25 times on the leaf and gate nets, which take the
+# signal estimate. The tree is built and trimmed on those wires, and the reports and repair
+# go back to the stage's own estimate.
+proc set_clock_wire_estimate {} {
+    global layer_rc wire_rc_clock wire_rc_signal clock_wire_scale clock_leaf_scale
+    foreach {kind layer scale} [list -clock $wire_rc_clock $clock_wire_scale -signal $wire_rc_signal $clock_leaf_scale] {
+        set values [dict get $layer_rc $layer]
+        set_wire_rc $kind -resistance [expr {[dict get $values -resistance] * $scale}] \
+            -capacitance [expr {[dict get $values -capacitance] * $scale}]
+    }
+}
+
 open_stage 4_place 1
+set_clock_wire_estimate
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -global -left $place_padding -right $place_padding
 
-# points {item x y} cut into equal groups, each cut across the longer side
-proc split_points {points groups} {
-    if {$groups <= 1 || [llength $points] <= 1} {
-        return [list $points]
-    }
+# points {item x y} cut in halves across the longer side until each group holds at most
+# size points within span um each way
+proc cluster_points {points size span} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= 1 || ([llength $points] <= $size && max($width, $height) <= $span)} {
+        return [list $points]
+    }
     set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
-    set first [expr {$groups / 2}]
-    set cut [expr {round([llength $points] * double($first) / $groups)}]
-    return [concat [split_points [lrange $points 0 [expr {$cut - 1}]] $first] \
-                [split_points [lrange $points $cut end] [expr {$groups - $first}]]]
+    set cut [expr {[llength $points] / 2}]
+    return [concat [cluster_points [lrange $points 0 [expr {$cut - 1}]] $size $span] \
+                [cluster_points [lrange $points $cut end] $size $span]]
 }
 
 proc centre {points} {
@@ -49,8 +64,12 @@ proc move_loads {points net} {
 # clock gate copies
 # Each row slot's clock gate feeds 425 flops along the street, so its branch ran about
 # 950 um a sink and arrived late against the free branches (run route-b). Each gate is
-# copied for every group of about clock_gate_sinks flops, cut into equal groups by
-# position, and each copy stands at its group's centre.
+# copied for every group of at most clock_gate_sinks flops within clock_gate_span um each
+# way, and each copy stands at its group's centre and drives its flops without a leaf
+# buffer, which had made the gated branches the latest (run route-h). A slot's flops lie
+# among those of the other eleven slots, and an sdlclkp_4 passes 150 ps at tt near 47 fF,
+# so the groups are small: 16 flops within 100 um gave groups of 4.7 on average and 78
+# copies over the limit (trial a16).
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
@@ -61,7 +80,7 @@ foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set points [load_points $gated_net]
     set index 0
-    foreach members [split_points $points [expr {max(1, round([llength $points] / double($clock_gate_sinks)))}]] {
+    foreach members [cluster_points $points $clock_gate_sinks $clock_gate_span] {
         if {$index == 0} {
             set cell $gate
         } else {
@@ -82,36 +101,12 @@ foreach gate $gates {
     }
 }
 
-# gated leaves
-# Each copy drives its own leaf buffers, one level, so that a gated flop sees the gate in
-# place of the free branches' last buffer level. The tree builder would put a root buffer
-# and a leaf level below every gate, 0.3 ns more than the free branches. A slot's flops lie
-# among those of the other slots, so its leaves are cut by count alone: a 60 um limit cut
-# them into groups of five, and the gates were then 1.3 ns late.
-set leaf_buffer [[ord::get_db] findMaster $clock_root_buffer]
-foreach gate $gates {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set index 0
-    set points [load_points $gated_net]
-    foreach members [split_points $points [expr {int(ceil([llength $points] / double($clock_cluster_size)))}]] {
-        set buffer [odb::dbInst_create $block $leaf_buffer "[$gate getName]_leaf$index"]
-        set net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $gated_net
-        [$buffer findITerm X] connect $net
-        move_loads $members $net
-        lassign [centre $members] x y
-        $buffer setLocation [um $x] [um $y]
-        $buffer setPlacementStatus PLACED
-        incr index
-    }
-}
-
 # gates on a tree of their own
 # The gates' CLK pins move to a net of their own, so that the tree builder gives them a
 # tree of even depth instead of treating them as macros beside the registers. Its temporary
 # driver is replaced by the port buffer's net once the trees stand.
 set clock_net [[$block findBTerm clk] getNet]
+set leaf_buffer [[ord::get_db] findMaster $clock_root_buffer]
 set gate_driver [odb::dbInst_create $block $leaf_buffer clk_gate_driver]
 set gate_net [odb::dbNet_create $block clk_gates]
 $gate_net setSigType CLOCK
@@ -168,7 +163,7 @@ odb::dbNet_destroy $gate_net
 set ::clock_tree_built 1
 read_constraints 1
 set_propagated_clock [all_clocks]
-set_layer_estimates
+set_clock_wire_estimate
 
 # every buffer of the tree on net that drives clock pins, as {buffer mean_arrival pins gated},
 # with pins empty where the buffer drives nothing else, and gated set below a clock gate
@@ -243,35 +238,17 @@ foreach term $macro_pins {
     }
 }
 
-# late gates
+# early leaves
 # The tree builder's branches differ by up to one buffer level, and leaves by their load,
-# so leaves are moved toward the median leaf as the tree stood. A gate whose leaf is more
-# than clock_trim_promote late moves up one level of the gate tree. Free leaves stay,
-# because moving 100 of them up overloaded the upper nets and put 640 flops 1 ns late.
+# so a leaf more than clock_trim_insert earlier than the median leaf gets a buffer ahead of
+# it, and clock pins on a buffer that also feeds branches get a buffer of their own. Leaves
+# are not made smaller: clkbuf_8 leaves gained nothing, since their smaller input sped up
+# their neighbours, and 105 clock pins then broke the 150 ps slew limit at tt. Late gates
+# are no longer moved up the gate tree, because a gate moved on placement estimates became
+# the latest branch on the routed wires (run route-h).
 set leaves [leaf_arrivals $port_wire]
 set sorted [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
 set target [lindex $sorted [expr {[llength $sorted] / 2}]]
-set promoted {}
-foreach leaf $leaves {
-    lassign $leaf inst arrival
-    if {$arrival - $target <= $clock_trim_promote} continue
-    set gate [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-    if {![string match *__sdlclkp_* [[$gate getMaster] getName]] || $gate in $promoted} continue
-    set input [$gate findITerm CLK]
-    set parent [[[$input getNet] getFirstOutput] getInst]
-    if {$parent eq $port_buffer} continue
-    set net [[$parent findITerm A] getNet]
-    $input disconnect
-    $input connect $net
-    lappend promoted $gate
-}
-puts "late gates: [llength $promoted] moved up toward [format %.3f $target] ns"
-
-# early leaves
-# A leaf more than clock_trim_insert early gets a buffer ahead of it, and clock pins on a
-# buffer that also feeds branches get a buffer of their own. Leaves are not made smaller:
-# clkbuf_8 leaves gained nothing, since their smaller input sped up their neighbours, and
-# 105 clock pins then broke the 150 ps slew limit at tt.
 for {set round 0} {$round < $clock_trim_rounds} {incr round} {
     set inserted 0
     foreach leaf [leaf_arrivals $port_wire] {
@@ -284,7 +261,7 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
             [$buffer findITerm A] connect [[$inst findITerm X] getNet]
             move_loads [lmap term $pins {list $term}] $net
         } else {
-            set input [$inst findITerm A]
+            set input [$inst findITerm [expr {[$inst findITerm CLK] eq "NULL" ? "A" : "CLK"}]]
             [$buffer findITerm A] connect [$input getNet]
             move_loads [list [list $input]] $net
         }
@@ -295,6 +272,7 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
     }
     puts "early leaves, round $round: $inserted buffers"
 }
+set_layer_estimates
 estimate_parasitics -placement
 
 detailed_placement

@@ -129,17 +129,21 @@ set synchronizer_first_stage *sync_meta*
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 20
-set clock_gate_sinks 60
+set clock_gate_sinks 8
+set clock_gate_span 60
 set clock_cluster_diameter 60
 set clock_macro_cluster_size 4
 set clock_macro_cluster_diameter 500
 # Every clk0 pin lies within 250 um of a leaf and the outer clk1 pins 540 to 680 um away.
-# A buffer ahead of a leaf adds 0.21 ns at ss and a level of the gate tree 0.3 to 0.4 ns,
-# so leaves are moved when they are off by more than about half of that.
+# A buffer ahead of a leaf adds 0.21 ns at ss, so leaves are moved when they are off by
+# more than about half of that.
 set clock_macro_reach 300
-set clock_trim_promote 0.15
 set clock_trim_insert 0.18
 set clock_trim_rounds 3
+# least-squares slopes of the routed over the estimated wire capacitance of 138 nets inside
+# the tree and 724 leaf nets, with the resistance taken to grow alike
+set clock_wire_scale 1.26
+set clock_leaf_scale 1.25
 set hold_margin 0.1
 set hold_buffer_percent 10
 set legalize_displacement {1500 300}

@@ -33,7 +33,8 @@ global route led the nets that it changed far round its congestion, and
 the one buffer a net of its electrical fix does not shorten such wires
 (`runs/route_ninth.rst`). A clock-tree construction chosen by trials
 (`runs/clock_tree_trials.rst`) cuts insertion and skew at global route
-from 6.0 and 2.2 ns to 4.8 and 1.1 ns and is not yet in a routed run. The
+from 6.0 and 2.2 ns to 4.8 and 1.1 ns; the flow now builds it, and no
+routed run of it has finished yet. The
 late change has a patch, a testbench and a script; its timing trial on
 route-g's clock-tree database misses by 7.5 ns, and no late-change layout
 has passed its route yet. The picture shows run route-i.
@@ -189,7 +190,9 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   flops within 60 um that drive their flops directly, no promotion of late
   gates and a clock wire estimate fitted to the routed clock nets: 4.799
   ns and 1.068 ns at global route against 6.010 and 2.228, and 52 clock
-  pins over 150 ps against 1,888 (`runs/clock_tree_trials.rst`). The free
+  pins over 150 ps against 1,888 (`runs/clock_tree_trials.rst`). The flow
+builds this tree from the commit after route-i1's record, and no routed
+run of it has finished yet. The free
   tree's eight clkbuf_16 stages set the floor, so the targets need fewer
   stages or a clock entry nearer the sinks' centre.
 - Antennas: 40 nets break the rule after the antenna stage's three rounds
