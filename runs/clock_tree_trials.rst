@@ -239,3 +239,27 @@ Failures and open points
   measured.
 * The specification's Clocking section still describes gate copies of about
   60 flops with a level of leaf buffers, and must follow the patch.
+
+Run route-j: the chosen tree through the route
+----------------------------------------------
+
+Route-j is ``make build/vma/6_route.odb THREADS=3`` from route-i's placed
+database, in a checkout of ``832fea7`` with the patch applied (the flow of
+``82ef524``): the clock-tree stage, the global route and the route stage.
+
+==================================  ======================  ======================
+figure                              route-i                 route-j
+==================================  ======================  ======================
+clock-tree stage, setup at ss       -0.555 ns, TNS -66.0    -0.555 ns, TNS -69.8
+global route overflow               1,843                   1,986
+global route wire                   9.427 m                 9.598 m
+setup at ss after global route's    -3.447 ns, TNS -1,964   -2.382 ns, TNS -1,045
+repair
+hold at ff after that repair        +0.079 ns               +0.102 ns
+hold buffers at global route        375                     121
+==================================  ======================  ======================
+
+Setup at global route gains about 1.1 ns, most of it from the skew. The
+route stage was at 15 violations after 21 iterations on three threads when
+this record was written; its result, the repair and antenna stages and a
+sign-off of the tree are still to come.

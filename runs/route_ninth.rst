@@ -247,3 +247,13 @@ of wire when detailed placement moved two of its loads by a few sites, and
 reads 7.064 ns. The next repair needs repeaters along long wires and a
 buffer for each cluster of loads, sized from the routed wire, and the
 electrical buffer of one per net comes out.
+
+The late change on route-i
+--------------------------
+
+``make eco THREADS=4`` in a checkout of ``548657d`` on a copy of
+route-i's final database, beside the sign-off: 184 cells added and 16
+replaced (0.264% of the instances, none moved). Its detailed route counted
+13,495, 6,154, 5,661, 4,766, 4,414, 4,124, 3,863, 3,730, 3,569 and 3,208
+violations in ten iterations round the new cells at the arbiter, and was
+stopped there to free its cores. There is still no late-change layout.
