@@ -260,6 +260,23 @@ hold buffers at global route        375                     121
 ==================================  ======================  ======================
 
 Setup at global route gains about 1.1 ns, most of it from the skew. The
-route stage was at 15 violations after 21 iterations on three threads when
-this record was written; its result, the repair and antenna stages and a
-sign-off of the tree are still to come.
+route stage routed to 0 violations in 22 iterations (7,681 s on three
+threads; 7.771 m of wire, 764,196 vias, 2,113 antenna nets). Both routed
+databases were then extracted at ss (``flow/vma/extract.tcl``) and timed
+in a session that reads the database and SPEF, holds the scan ports at 0
+and reports worst and total slack and the slew and capacitance violators,
+and ``scripts/check_clock_tree.tcl`` ran on them:
+
+==================================  ======================  ======================
+route stage, extracted, ss          route-i                 route-j
+==================================  ======================  ======================
+clk insertion, skew                 6.045, 2.309 ns         4.839, 1.252 ns
+ring_clk insertion, skew            0.843, 0.106 ns         0.841, 0.104 ns
+func setup                          -3.606 ns, TNS -1,609   -1.979 ns, TNS -743
+slew and capacitance violator rows  872                     970
+==================================  ======================  ======================
+
+So on routed wires the tree takes 1.2 ns off the insertion and 1.1 ns off
+the skew, and setup gains 1.6 ns. Both still miss the specification's
+2.5 ns and 0.25 ns. The repair and antenna stages and a sign-off of this
+tree are still to come.

@@ -248,6 +248,11 @@ reads 7.064 ns. The next repair needs repeaters along long wires and a
 buffer for each cluster of loads, sized from the routed wire, and the
 electrical buffer of one per net comes out.
 
+The same timing session on route-i's databases (extracted at ss, scan
+ports held at 0) shows that the repair stage itself lost the setup:
+-3.606 ns (TNS -1,609 ns) on the route stage's database, -5.829 ns (TNS
+-2,589 ns) on the repair stage's.
+
 The late change on route-i
 --------------------------
 
