@@ -33,8 +33,10 @@ global route led the nets that it changed far round its congestion, and
 the one buffer a net of its electrical fix does not shorten such wires
 (`runs/route_ninth.rst`). A clock-tree construction chosen by trials
 (`runs/clock_tree_trials.rst`) cuts insertion and skew at global route
-from 6.0 and 2.2 ns to 4.8 and 1.1 ns; the flow now builds it, and no
-routed run of it has finished yet. The
+from 6.0 and 2.2 ns to 4.8 and 1.1 ns, and to 4.8 and 1.3 ns on routed
+wires (run route-j); the flow now builds it, and no sign-off of it has
+run yet. Route-i's repair stage took setup from -3.6 ns on the route
+stage's wires to -5.8 ns. The
 late change has a patch, a testbench and a script; its timing trial on
 route-g's clock-tree database misses by 7.5 ns, and no late-change layout
 has passed its route yet. The picture shows run route-i.
@@ -191,8 +193,10 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   gates and a clock wire estimate fitted to the routed clock nets: 4.799
   ns and 1.068 ns at global route against 6.010 and 2.228, and 52 clock
   pins over 150 ps against 1,888 (`runs/clock_tree_trials.rst`). The flow
-builds this tree from the commit after route-i1's record, and no routed
-run of it has finished yet. The free
+builds this tree from `82ef524`. Its route stage (run route-j) reads
+4.839 ns and 1.252 ns on extracted routed wires, against route-i's 6.045
+and 2.309 ns, and func setup -1.979 ns against -3.606 ns at the same
+stage; no repair, antenna stage or sign-off of it has run yet. The free
   tree's eight clkbuf_16 stages set the floor, so the targets need fewer
   stages or a clock entry nearer the sinks' centre.
 - Antennas: 40 nets break the rule after the antenna stage's three rounds
