@@ -386,10 +386,12 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        route grew from 498 to 3,735 um. The worst path passes
        ``electrical_buffer_2``, whose guides reach 750 um beyond its pins.
      - serious
-     - Open until a run shows it: from ``6a9f3c3`` the repair stage plans
-       every net whose guides stray more than 69 um from its pins again
-       round the macros, ignoring congestion, and leaves the congestion to
-       the detailed router.
+     - Open until a sign-off shows it: from ``6a9f3c3`` the repair stage
+       plans every net whose guides stray more than 69 um from its pins
+       again round the macros, ignoring congestion, and leaves the
+       congestion to the detailed router. In trial route-k (182 such nets)
+       the repaired and extracted wires read -3.331 ns of setup at ss and
+       77 electrical violator rows, against -5.829 ns and 220 in route-i.
      - sign-off ``slack`` and ``electrical`` of run route-i1
    * - 29
      - The clk tree has 6.047 ns insertion and 2.320 ns skew at ss (route-h2)

@@ -262,3 +262,28 @@ replaced (0.264% of the instances, none moved). Its detailed route counted
 13,495, 6,154, 5,661, 4,766, 4,414, 4,124, 3,863, 3,730, 3,569 and 3,208
 violations in ten iterations round the new cells at the arbiter, and was
 stopped there to free its cores. There is still no late-change layout.
+
+Trial route-k: the repair stage with strays planned again
+---------------------------------------------------------
+
+The repair stage of ``6a9f3c3`` run directly (8 threads) on a copy of
+route-i's routed database. 182 nets whose incremental guides strayed more
+than 69 um from their pins, most of them the electrical fix's own nets,
+were planned again round the macros with 3 macro-crossing nets. The first
+route session stopped on DRT-1231 at ``_115788_/RESET_B`` as in route-i;
+the second routed 29,904, 6,568, 5,115, 2,780, 1,809, 1,366, 1,111, 910,
+813, 694, 410, 336, 323, 90, 88, 88, 4, 4 and 0 violations in 19
+iterations (route-i: 12), with 7.552 m of wire against 7.679 m. Timed in
+the same session as above:
+
+==================================  =================  =================  =================
+extracted, ss                       route-i, route     route-i, repair    route-k, repair
+==================================  =================  =================  =================
+func setup                          -3.606 ns          -5.829 ns          -3.331 ns
+func TNS                            -1,609 ns          -2,589 ns          -1,353 ns
+slew and capacitance violator rows  872                220                77
+==================================  =================  =================  =================
+
+With the strays planned again the repair stage gains setup instead of
+losing 2.2 ns, and leaves a third of route-i's electrical violators. The
+trial has no antenna stage and no sign-off.

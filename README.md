@@ -171,7 +171,10 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   shorten long wires; 30 of the 61 nets over the slew limit are driven by
   those buffers, and the worst setup path passes one (route-i1). From
   `6a9f3c3` the stage plans again every net whose guides stray more than
-  69 um from its pins; that change has no finished run yet. Repeaters
+  69 um from its pins. On route-i's routed database that repair (trial
+  route-k) reads -3.331 ns of setup and 77 electrical violator rows on
+  its extracted wires, against -5.829 ns and 220 for route-i's repair; it
+  has no antenna stage or sign-off yet. Repeaters
   along long wires and a buffer for each cluster of loads are still to
   come, and the one-buffer fix is to go.
 - Timing: setup at ss on the extracted wires is -5.911 ns (route-i1). The
