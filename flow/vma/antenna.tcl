@@ -5,7 +5,8 @@
 # that gained one and routes them again inside their own guides, widened where a diode lies
 # outside the pin's gcell. No cell moves and no other net loses its wires. A diode on the
 # sink side lifts the pin's allowed ratio from 400 to about 2,600 (side area), which covers
-# all but the longest single-layer runs.
+# all but the longest single-layer runs. A pin still over the rule in the next round, beside
+# its diode, has its net's long runs on the layers over the rule lifted two layers (below).
 #
 # Where the flow's repair_antennas ran in the repair stage's session instead, its own global
 # re-route marked guides congested and the detailed route stopped with DRT-0352; run on its
@@ -19,7 +20,7 @@ source $::env(FLOW_DIR)/vma/wires.tcl
 
 set in_db [expr {[info exists ::env(ANTENNA_IN)] ? $::env(ANTENNA_IN) : "$build_dir/6_repair_route.odb"}]
 set out_db [expr {[info exists ::env(ANTENNA_OUT)] ? $::env(ANTENNA_OUT) : "$build_dir/6_final.odb"}]
-set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 4}]
 set report_prefix $reports_dir/antenna
 file mkdir $reports_dir
 
@@ -68,27 +69,52 @@ set diode_master [[ord::get_db] findMaster $antenna_diode]
 if {$diode_master eq "NULL"} { error "no master $antenna_diode" }
 set pitch [um $gcell_pitch]
 
-# every gate pin over the rule in a check_antennas report, as {net instance pin} triples
-proc antenna_pins {report} {
+# every violation in a check_antennas report, as {net instance pin layer} entries
+proc antenna_violations {report} {
     set f [open $report]
-    set pins {}
+    set found {}
     set net ""
     set pin ""
+    set layer ""
     while {[gets $f line] >= 0} {
         if {[regexp {^Net:\s+(\S+)} $line -> net]} {
             set pin ""
+            set layer ""
         } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> pin]} {
+            set layer ""
+        } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
         } elseif {[string match *VIOLATED* $line]} {
-            if {$net eq "" || $pin eq ""} { error "$report: a violation outside a net and pin: $line" }
+            if {$net eq "" || $pin eq "" || $layer eq ""} {
+                error "$report: a violation outside a net, pin and layer: $line"
+            }
             set i [string last / $pin]
-            set triple [list $net [string range $pin 0 [expr {$i - 1}]] [string range $pin [expr {$i + 1}] end]]
-            if {$triple ni $pins} { lappend pins $triple }
+            lappend found [list $net [string range $pin 0 [expr {$i - 1}]] \
+                [string range $pin [expr {$i + 1}] end] $layer]
         }
     }
     close $f
+    return $found
+}
+# every gate pin over the rule, as {net instance pin} triples
+proc antenna_pins {report} {
+    set pins {}
+    foreach entry [antenna_violations $report] {
+        set triple [lrange $entry 0 2]
+        if {$triple ni $pins} { lappend pins $triple }
+    }
     return $pins
 }
-
+# the layers over the rule on each net
+proc antenna_layers {report} {
+    set layers {}
+    foreach entry [antenna_violations $report] {
+        lassign $entry net inst pin layer
+        if {![dict exists $layers $net] || $layer ni [dict get $layers $net]} {
+            dict lappend layers $net $layer
+        }
+    }
+    return $layers
+}
 proc gcell_box {x y} {
     global pitch
     set gx [expr {($x / $pitch) * $pitch}]
@@ -168,6 +194,61 @@ foreach entry $diodes {
     if {$ax0 != $bx0 || $ay0 != $by0} { incr wider }
 }
 foreach net $held { $net setDoNotTouch 1 }
+
+# A pin over the rule in the previous round too already has a diode a few microns away, but
+# the router joined that diode elsewhere on the net, so the long run into the gate stays
+# unprotected: in run route-i all 41 pins left after the third round had been over the rule
+# in the second and third, each with diodes 2.5 to 6.4 um away, on met1 side-area ratios of
+# 417 to 1,643 against 400 (net32431 ran 248 um of met1 straight into place31562/A). On
+# such a net, each guide longer than one gcell on a layer over the rule moves up two layers
+# (met1 to met3, met2 to met4), with the layers between kept in its end gcells for the vias,
+# so the long run lies where the gate does not see it alone. On route-i's third antenna
+# round this left 1 pin of 41 over the rule, on met2, which the next round's diode cleared
+# (runs/route_tenth.rst).
+set lifted {}
+set previous_report ${report_prefix}_[expr {$round - 1}].rpt
+if {$round > 1} {
+    if {![file exists $previous_report]} { error "no report $previous_report of the previous round" }
+    set previous [antenna_pins $previous_report]
+    foreach triple $pins {
+        if {$triple in $previous} {
+            set name [lindex $triple 0]
+            if {$name ni $lifted} { lappend lifted $name }
+        }
+    }
+}
+set over_layers [antenna_layers $report]
+set lift_to {met1 {met2 met3} met2 {met3 met4}}
+set lifted_runs 0
+foreach name $lifted {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+        set layer_name [[$guide getLayer] getName]
+        if {![dict exists $lift_to $layer_name] || $layer_name ni [dict get $over_layers $name]} continue
+        set box [$guide getBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$x1 - $x0 <= $pitch && $y1 - $y0 <= $pitch} continue
+        lassign [dict get $lift_to $layer_name] between upper
+        set upper [$tech findLayer $upper]
+        odb::dbGuide_create $net $upper $upper [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        foreach end [list [list $x0 $y0] [list [expr {$x1 - 1}] [expr {$y1 - 1}]]] {
+            lassign [gcell_box {*}$end] ex0 ey0 ex1 ey1
+            set ex0 [expr {max($ex0, $x0)}]
+            set ey0 [expr {max($ey0, $y0)}]
+            set ex1 [expr {min($ex1, $x1)}]
+            set ey1 [expr {min($ey1, $y1)}]
+            foreach layer [list [$guide getLayer] [$tech findLayer $between]] {
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect $ex0 $ey0 $ex1 $ey1] 0
+            }
+        }
+        odb::dbGuide_destroy $guide
+        incr lifted_runs
+    }
+}
+puts "antenna round $round: [llength $lifted] nets over the rule again, $lifted_runs runs lifted two layers"
 global_connect
 puts "antenna round $round: [llength $diodes] diodes on [llength $changed] nets, $wider outside the pin's gcell"
 # A net whose old guides crossed a macro goes round it: in run route-h3's first antenna

@@ -18,6 +18,11 @@ set block [ord::get_db_block]
 # leaves this session's wires as the router wrote them
 exec env EXTRACT_STAGE=6_route EXTRACT_PREFIX=repair EXTRACT_CORNERS=[list $slow_corner $fast_corner] \
     openroad -no_init -exit $::env(FLOW_DIR)/vma/extract.tcl >@ stdout 2>@ stderr
+# The placement estimate is set as the source before the extracted wires are read, as in the
+# global-route stage: the nets that repair makes then carry a wire estimate. Without it the
+# resizer fell back to wire load models (EST-0027) and sized the repeaters it made for the
+# smallest load: trial route-k's repair put a clkbuf_1 on 1,133 um of wire (4.05 ns of slew).
+estimate_parasitics -placement
 foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $build_dir/repair_$corner.spef
 }
@@ -50,7 +55,12 @@ set hook_nets [get_nets -of_objects [get_pins -of_objects \
 set_dont_touch $hook_nets
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design
+# Repeaters every 1,000 um at most. The resizer's own estimate carries no slew loss along a
+# wire and judged 3,160 um the best spacing, but on the extracted wires of trial route-k the
+# north_overrun ports, 2,237 um from a buf_12 on met1 and met2 (0.893 ohm/um), read 2.24 ns at
+# the port against 0.91 ns at the driver. On route-i's routed database this setting found
+# 352 long wires and put 374 buffers on them (runs/route_tenth.rst).
+repair_design -max_wire_length 1000
 buffer_electrical_misses $slow_corner $reports_dir/repair_electrical.txt \
     sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
 global_connect
