@@ -22,6 +22,9 @@ exec env EXTRACT_STAGE=6_route EXTRACT_PREFIX=repair EXTRACT_CORNERS=[list $slow
 # global-route stage: the nets that repair makes then carry a wire estimate. Without it the
 # resizer fell back to wire load models (EST-0027) and sized the repeaters it made for the
 # smallest load: trial route-k's repair put a clkbuf_1 on 1,133 um of wire (4.05 ns of slew).
+# The fillers go first: removed after the estimate, they left its state inconsistent and
+# design repair stopped (EST-0104).
+remove_fillers
 estimate_parasitics -placement
 foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $build_dir/repair_$corner.spef
@@ -53,7 +56,6 @@ set before [net_shapes]
 set hook_nets [get_nets -of_objects [get_pins -of_objects \
     [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
 set_dont_touch $hook_nets
-remove_fillers
 global_route -start_incremental -allow_congestion
 # Repeaters every 1,000 um at most. The resizer's own estimate carries no slew loss along a
 # wire and judged 3,160 um the best spacing, but on the extracted wires of trial route-k the

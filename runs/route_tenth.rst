@@ -1,0 +1,94 @@
+Tenth pass: the chosen clock tree signed off, repeaters on long wires, lifted antenna runs
+=========================================================================================
+
+Route-i1 was open on setup, clocks, electrical limits, 40 antenna nets and
+the outline (``route_ninth.rst``). Since then the flow carries the clock
+tree chosen in ``clock_tree_trials.rst`` (``82ef524``) and the repair
+stage's new plan for nets whose guides stray (``6a9f3c3``, trial route-k).
+This pass adds two fixes found on route-i's and route-k's databases, and
+signs off the whole flow from the route stage on (run route-l).
+
+Trials on the databases of route-i and route-k
+----------------------------------------------
+
+Electrical misses left by the repair stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On route-k's extracted wires at ss (``openroad -threads 2``, the repair
+stage's database with the SPEF of its measurement), 77 pins on 16 nets
+broke the slew or capacitance limit. Of these nets:
+
+- four are repeaters that the repair stage's design repair made itself,
+  each a clkbuf_1: ``wire34637`` drives 1,133 um (4.05 ns of slew),
+  ``wire34629`` 1,102 um (3.00 ns), ``wire34630`` and ``wire34632`` about
+  256 um. The stage's log shows why the resizer chose the smallest
+  buffer: ``EST-0027 no estimated parasitics. Using wire load models``. The
+  stage read the extracted wires without setting an estimate as the source,
+  so the nets it made had no wire in its view.
+- five are output ports (``north_overrun[0..3]``, ``north_error``), each
+  driven by a buf_12 about 2,240 um away (1,902 um for ``north_error``).
+  On the route stage's extracted wires ``north_overrun[1]`` carried 0.67 pF
+  of wire and read 0.91 ns of slew at the driver, and 2.24 ns at the port
+  after the repair route: the loss is along the wire, on met1 and met2 at
+  0.893 ohm/um. The placement estimate read 0.39 pF and no miss at all,
+  since the estimate carries no slew loss along a wire.
+- five clock-gate outputs of the old tree (gone with ``82ef524``), one
+  late-change hook net (held), and single logic nets of 50 to 870 um.
+
+On route-i's routed database (the repair stage's opening, ss only; the first
+row is route-k's stage log, at ss and ff):
+
+====================================================  ==========  =========  =========================
+design repair                                         resized     buffers    misses after (STA pins)
+====================================================  ==========  =========  =========================
+as in route-k's stage (extracted wires only)          85          10         not counted
+placement estimate as source, then extracted wires    85          10         408
+the same, ``-max_wire_length 1000``                   85          374        245
+====================================================  ==========  =========  =========================
+
+With the maximum wire length the resizer found 352 long wires (it warns
+that below 3,160 um wire delay grows, by its estimate without slew loss).
+The worst slack on those wires, new nets at their estimate, went from
+-3.606 to -3.409 ns.
+
+Both go into the repair stage (``e3ef686``): the placement estimate is set
+as the source before the extracted wires are read, and design repair puts
+a repeater at least every 1,000 um. At 1,000 um of met2 the wire's own RC
+is about 0.15 ns, which keeps the far end's slew loss well inside the
+1.5 ns limit. Removing the fillers after setting the estimate stopped
+design repair with ``EST-0104 inconsistent parasitics state``, so the stage
+now removes them first.
+
+Antenna pins over the rule round after round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In route-i all 41 pins left after the antenna stage's three rounds had
+been over the rule in the second and third rounds as well (77 of round 2's
+127 pins had been in round 1). Each had diodes from those rounds 2.5 to
+6.4 um away, yet its met1 side-area ratio stayed between 417 and 1,643
+against 400. The net's guides show why: ``net32431`` runs one met1 guide
+of 248 um straight into ``place31562/A``, and the router joined the diodes
+to the net elsewhere, so the gate sees the whole met1 run alone.
+
+The antenna stage now lifts such runs (``e3ef686``): for a pin over the
+rule in the previous round too, each of its net's guides longer than one
+gcell, on a layer over the rule, moves up two layers (met1 to met3, met2 to
+met4), with the layer itself and the one between kept in the run's end
+gcells for the vias. The check's report parser also reads each violation's
+layer.
+
+Trial on route-i's third-round database (``openroad -threads 3``, rounds 4
+to 6 of the stage's code, reports of round 3 as the previous round):
+
+=====  ============================  ===========================  ============
+round  pins over the rule (nets)     change                       router
+=====  ============================  ===========================  ============
+4      41 (40)                       40 nets lifted, 294 runs;    0 violations
+                                     41 diodes
+5      1 (1), on met2, new           1 diode                      0 violations
+6      0                             (check only)
+=====  ============================  ===========================  ============
+
+Round 4 routed to 0 violations in 7 min 49 s. The stage now runs four
+rounds (``ANTENNA_ROUNDS``, from three), since a lift can leave a new pin
+for the next round's diode.
