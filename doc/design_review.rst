@@ -10,9 +10,10 @@ route outline (``runs/dataflow_trials.rst``), whose figures come from trial
 G1e35 after the clock tree. Row 26 comes from the records of run route-g
 (``runs/route_seventh.rst``), rows 27 to 29 from those of runs route-h1 and
 route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``),
-rows 30 and 31 from those of run route-h3 and row 32 from those of runs
-route-i and route-i1 (``runs/route_ninth.rst``). Rows 21, 22, 25, 29, 31
-and 32 are open. Bench runs
+rows 30 and 31 from those of run route-h3, row 32 from those of runs
+route-i and route-i1 (``runs/route_ninth.rst``) and row 33 from the
+antenna trial of ``runs/route_tenth.rst``. Rows 21, 22, 25, 29, 31,
+32 and 33 are open. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -374,9 +375,15 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        ``repair_design`` (``buffer_electrical_misses``; 127 of 131 nets in
        route-i), but one buffer a net does not shorten a long wire: in
        route-i1, 30 of the 61 nets over the slew limit at ss are driven by
-       those buffers, and the worst is 7.064 ns (row 32). Repeaters along
-       the wire and a buffer for each cluster of loads are needed.
-     - sign-off ``electrical``
+       those buffers, and the worst is 7.064 ns (row 32). From ``e3ef686``
+       design repair in the repair stage works on a wire estimate for the
+       nets it makes (it had fallen back to wire load models, EST-0027, and
+       put a clkbuf_1 on 1,133 um in trial route-k) and puts a repeater at
+       least every 1,000 um: in run route-l it added 418 buffers on 390
+       long wires, and the repaired, extracted wires read a worst slew of
+       1.92 ns at ss with 192 violator rows (``runs/route_tenth.rst``). A
+       buffer for each cluster of loads is still needed.
+     - sign-off ``electrical``; route-l's measurement on extracted wires
    * - 32
      - Route-i1's setup at ss is -5.911 ns against route-h2's -3.615 ns,
        and its worst slew 7.064 ns against 3.561 ns. The repair stage's
@@ -411,3 +418,18 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        now set the floor, so the targets need fewer stages or a clock entry
        nearer the sinks' centre.
      - ``scripts/check_clock_tree.tcl`` in ``make signoff``
+   * - 33
+     - All 41 antenna pins left after route-i's three antenna rounds had
+       been over the rule in the two rounds before, each with diodes 2.5
+       to 6.4 um away: the router joined the diodes to the net elsewhere,
+       and ``net32431`` kept a 248 um met1 guide straight into
+       ``place31562/A`` (side-area ratio 1,062 against 400).
+     - serious
+     - Open until a sign-off shows it: from ``e3ef686`` a pin over the
+       rule in two rounds has each of its
+       net's guides longer than one gcell, on a layer over the rule, moved
+       two layers up, and the stage runs four rounds. On route-i's
+       third-round database the pins over the rule went from 41 to 1, and
+       a further round's diode took the last one (``runs/route_tenth.rst``).
+     - the antenna stage's router check (``antenna_N.rpt``); sign-off
+       ``antenna`` of run route-l

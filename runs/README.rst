@@ -35,6 +35,7 @@ route-h3    (32)      repair (33)     n/a        n/a       n/a      n/a         
 route-h3    (32)      antenna (34)    n/a        n/a       n/a      n/a          68         n/a
 route-i     (35)      final (36)      -3.447     -1,964    +0.079   1,843        0          n/a
 route-i1    (35)      sign-off (37)   -5.911     -2,623    +0.091   1,843        0 (38)     642,874, 18.7%
+route-l     (39)      repair (40)     -1.841     -604.9    +0.071   1,986        0          n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -207,6 +208,18 @@ nothing. The command said SIGNOFF FAIL only because the pending rows of
 routing, DRC and LVS were still listed; with them removed, ``signoff run
 --only routing,drc,lvs`` passed all three (route-i1r).
 
+(39) The flow of ``82adc0d`` (the chosen clock tree of ``82ef524``, the
+strayed-net plan of ``6a9f3c3``, and the repair and antenna stages of
+``e3ef686`` and ``82adc0d``), 12 threads, on a build folder that kept
+route-j's synthesis to clock-tree databases, whose content stamps were
+equal; global route on. Overflow is the global route's. In
+``route_tenth.rst``.
+
+(40) The repair stage's database, measured beside the flow: the stage's
+extraction at ss and timing in the functional mode on it; hold is the
+stage's own at ff before its repair. The router's count is the stage's
+last iteration.
+
 Records
 -------
 
@@ -240,6 +253,9 @@ Records
   the mended repair stage, its antenna round, and sign-off after it.
 * ``route_ninth.rst``: guides round the macros, buffers on electrical
   misses, the antenna stage, and the runs of the rebuilt flow.
+* ``route_tenth.rst``: the electrical and antenna trials on route-i's and
+  route-k's databases, repeaters on long wires, lifted antenna runs, and
+  run route-l.
 * ``clock_tree_trials.rst``: trials of the clk tree's construction on
   route-i's placement, and the construction chosen for the next run.
 * ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and

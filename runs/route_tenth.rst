@@ -92,3 +92,68 @@ round  pins over the rule (nets)     change                       router
 Round 4 routed to 0 violations in 7 min 49 s. The stage now runs four
 rounds (``ANTENNA_ROUNDS``, from three), since a lift can leave a new pin
 for the next round's diode.
+
+Run route-l: the flow of ``82adc0d`` from the route stage's inputs on
+--------------------------------------------------------------------
+
+``make build/vma/6_route.odb THREADS=12``, then
+``make build/vma/6_repair_route.odb THREADS=12`` and
+``make signoff THREADS=12 RECORD=--record`` in a checkout of ``82adc0d``
+(repair and antenna stages as committed there). The build folder started
+from route-j's: the content stamps of synthesis, floorplan, grid,
+placement and clock tree were equal to route-j's, so those databases were
+kept (route-j: 3 threads, ``82ef524``'s clock tree); the global route and
+everything after it ran again, since ``6a9f3c3`` changed the routing
+section of the setup.
+
+Clock tree (route-j's database): setup -0.555 ns at ss (TNS -69.8 ns),
+hold +0.098 ns at ff.
+
+Global route (626 s): overflow 1,986 (48.9% of the derated met1 to met4
+tracks), 9.598 m; after its repair, setup -2.382 ns at ss (TNS -1,045 ns),
+hold +0.102 ns at ff. The same figures as route-j's.
+
+Route stage (3,579 s): guides laid round the macros for 19 nets, 0 router
+violations after 21 iterations, 7.771 m, 764,196 vias, the same wire
+length and via count as route-j's at 3 threads.
+
+Repair stage (first attempt stopped in design repair with ``EST-0104``,
+fixed in ``82adc0d``; the stage then ran 11,430 s):
+
+- extracted wires of the route stage: setup -1.979 ns at ss (TNS
+  -743.3 ns), hold +0.323 ns at ss and +0.071 ns at ff;
+- design repair: 231 slew and 44 capacitance misses, 390 long wires; 93
+  cells resized and 418 buffers on 597 nets (route-i: 85 and 10);
+- ``buffer_electrical_misses``: 268 pins on 104 nets still over a limit,
+  104 buffered; hold repair: 31 buffers;
+- 3,761 nets changed (route-i 1,542); 462 nets' guides strayed more than
+  69 um from their pins, and guides were laid afresh round the macros for
+  558 nets;
+- the detailed route stopped once with DRT-1231 on ``_115788_/RESET_B``
+  and its net's wires were taken out (as in route-i); the second session
+  went 77,091, 17,656, 13,284, 7,216, 4,904, 3,587, 2,707, 2,088, 1,791,
+  1,611, 1,180, 802, 674, 244, 179, 112, 74, 74, 32, 22, 18, 18, 5, 5, 3,
+  3, 2, 2, 0 violations in 29 iterations (from the twelfth on, about 12
+  minutes each with one thread busy), 7.652 m, 791,717 vias.
+
+Measured on the repaired database beside the flow (the stage's extraction
+script at ss, then ``open_timed_database`` and
+``scripts/check_clock_tree.tcl`` on that SPEF, 3 threads):
+
+=============================  ===========  ===========  ===========
+figure at ss, extracted        route-i      route-k      route-l
+=============================  ===========  ===========  ===========
+func setup WNS (ns)            -5.829       -3.331       -1.841
+func setup TNS (ns)            -2,589       -1,353       -604.9
+slew and capacitance rows      220          77           192
+worst slew (ns)                (7.06) [1]_  4.07         1.92
+clk insertion / skew (ns)      6.045/2.309  n/a          4.859/1.282
+=============================  ===========  ===========  ===========
+
+.. [1] route-i1's sign-off figure after the antenna stage.
+
+Route-l's rows are small misses: the worst is 1.92 ns against 1.5 ns
+(``_084325_/Y`` and its loads), and 175 distinct cells; many are the
+scan-enable inputs (SCE) of the clock-gate copies of queue 1, which the new
+tree makes in larger number. The worst setup endpoint is
+``_114313_/D`` (-1.84 ns), in the grant loop as before.

@@ -41,6 +41,15 @@ late change has a patch, a testbench and a script; its timing trial on
 route-g's clock-tree database misses by 7.5 ns, and no late-change layout
 has passed its route yet. The picture shows run route-i.
 
+Run route-l (flow of `82adc0d`, `runs/route_tenth.rst`) routes the chosen
+clock tree through the repair stage, which now plans strayed nets again,
+puts a repeater at least every 1,000 um and works on a wire estimate for
+the nets it makes. On its extracted wires at ss after that stage, func
+setup is -1.841 ns (TNS -604.9 ns) against route-i's -5.829 ns at the same
+stage, the worst slew 1.92 ns against route-i1's 7.064 ns (192 small
+violator rows), and clk insertion and skew 4.859 ns and 1.282 ns. These
+are measurements beside the flow, not sign-off figures.
+
 ## Targets and measured results
 
 Figures name their run (`runs/README.rst`). Run route-i is `make
@@ -171,12 +180,16 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   shorten long wires; 30 of the 61 nets over the slew limit are driven by
   those buffers, and the worst setup path passes one (route-i1). From
   `6a9f3c3` the stage plans again every net whose guides stray more than
-  69 um from its pins. On route-i's routed database that repair (trial
-  route-k) reads -3.331 ns of setup and 77 electrical violator rows on
-  its extracted wires, against -5.829 ns and 220 for route-i's repair; it
-  has no antenna stage or sign-off yet. Repeaters
-  along long wires and a buffer for each cluster of loads are still to
-  come, and the one-buffer fix is to go.
+  69 um from its pins, and from `e3ef686` design repair there works on a
+  wire estimate for the nets it makes (route-k's stage had fallen back to
+  wire load models and put a clkbuf_1 on 1,133 um) and puts a repeater at
+  least every 1,000 um. In route-l the stage then found 390 long wires and
+  added 418 buffers, and its extracted wires read -1.841 ns of setup and a
+  worst slew of 1.92 ns at ss (192 violator rows, most of them under
+  0.25 ns over the limit, many on the scan-enable inputs of queue 1's
+  clock-gate copies). The one-buffer fix still runs after design repair;
+  a buffer for each cluster of loads is still to come. The stage's
+  detailed route took 29 iterations, the last sixteen on one busy thread.
 - Timing: setup at ss on the extracted wires is -5.911 ns (route-i1). The
   worst paths run through the grant loop, which spreads at density 0.35
   (design review row 21) and needs its logic held at the centre.
@@ -201,10 +214,16 @@ builds this tree from `82ef524`. Its route stage (run route-j) reads
 and 2.309 ns, and func setup -1.979 ns against -3.606 ns at the same
 stage; no repair, antenna stage or sign-off of it has run yet. The free
   tree's eight clkbuf_16 stages set the floor, so the targets need fewer
-  stages or a clock entry nearer the sinks' centre.
+  stages or a clock entry nearer the sinks' centre. After route-l's repair
+  stage the tree reads 4.859 ns and 1.282 ns on extracted wires.
 - Antennas: 40 nets break the rule after the antenna stage's three rounds
   (route-i1); the three worst ratios are on met1 (1,062, 679 and 417
-  against 400).
+  against 400). Each of those pins had diodes 2.5 to 6.4 um away that the
+  router joined elsewhere on the net. From `e3ef686` a pin over the rule
+  in two rounds has its net's long runs on the layers over the rule lifted
+  two layers, and the stage runs four rounds: on route-i's third-round
+  database that took the pins over the rule from 41 to 1, and the next
+  round's diode to 0 (`runs/route_tenth.rst`).
 - The testbench catches some stuck row-slot clock gates of the third row
   slot only in `test=random +seed=7` (found by the review of the lane-gate
   change, `runs/dataflow_trials.rst`); no directed test covers them.
