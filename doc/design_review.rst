@@ -431,5 +431,8 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        two layers up, and the stage runs four rounds. On route-i's
        third-round database the pins over the rule went from 41 to 1, and
        a further round's diode took the last one (``runs/route_tenth.rst``).
+       In run route-l the stage left 7 pins after two rounds (route-i 55),
+       but the third round's route stopped in the router's connectivity
+       check on the lifted net ``net31241`` (DRT-0206), cause not found.
      - the antenna stage's router check (``antenna_N.rpt``); sign-off
        ``antenna`` of run route-l

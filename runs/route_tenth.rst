@@ -157,3 +157,32 @@ Route-l's rows are small misses: the worst is 1.92 ns against 1.5 ns
 scan-enable inputs (SCE) of the clock-gate copies of queue 1, which the new
 tree makes in larger number. The worst setup endpoint is
 ``_114313_/D`` (-1.84 ns), in the grant loop as before.
+
+Route-l's antenna stage (``make signoff`` at ``82adc0d``; stopped in its
+third round):
+
+=====  ======================  ==========================  ========================
+round  pins over rule (nets)   change                      router
+=====  ======================  ==========================  ========================
+1      2,617 (1,977)           2,617 diodes                3 violations after 30
+                                                           iterations (85 min)
+2      135 (109)               58 nets lifted, 265 runs;   3 violations at the end
+                               135 diodes
+3      7 (6)                   2 nets over again, nothing  stopped: DRT-0206
+                               to lift; 7 diodes           (checkConnectivity)
+=====  ======================  ==========================  ========================
+
+Route-i's stage had 2,762, 127 and 55 pins over the rule in its three
+rounds, so the lift took the third round from 55 pins to 7. The third
+round's detailed route reached 20 violations and then stopped in its
+connectivity check on ``net31241``: "1 pin not visited", 88 guides, at
+its driver ``place31245/X``. The net was over the rule in rounds 1 and 2
+and was lifted in round 2. Its driver stands 77 um from the west die
+edge, and its 12 flop loads and 2 diodes lie 110 to 140 um east of it and
+230 to 280 um south. In
+the round's placed database every one of its pins has li1, met1 and met2
+guides in its gcell, so an uncovered pin gcell is not the cause, and the
+cause has not been found. The make run stopped there (``make: ***
+[build/vma/6_final.odb] Error 1``), so route-l has no final database, no
+fill, GDS, hand-off views or sign-off, and the two rounds' 3 router
+violations were not examined.

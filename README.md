@@ -48,7 +48,12 @@ the nets it makes. On its extracted wires at ss after that stage, func
 setup is -1.841 ns (TNS -604.9 ns) against route-i's -5.829 ns at the same
 stage, the worst slew 1.92 ns against route-i1's 7.064 ns (192 small
 violator rows), and clk insertion and skew 4.859 ns and 1.282 ns. These
-are measurements beside the flow, not sign-off figures.
+are measurements beside the flow, not sign-off figures. Route-l's antenna
+stage cut the pins over the rule to 135 in its second round and 7 in its
+third (route-i: 127 and 55), and then stopped: the third round's detailed
+route failed its connectivity check on one lifted net (DRT-0206,
+`net31241`), for a cause not yet found. So route-l has no final database
+and no sign-off.
 
 ## Targets and measured results
 
@@ -223,7 +228,11 @@ stage; no repair, antenna stage or sign-off of it has run yet. The free
   in two rounds has its net's long runs on the layers over the rule lifted
   two layers, and the stage runs four rounds: on route-i's third-round
   database that took the pins over the rule from 41 to 1, and the next
-  round's diode to 0 (`runs/route_tenth.rst`).
+  round's diode to 0 (`runs/route_tenth.rst`). In route-l the stage left 7
+  pins after two rounds, but its third route stopped in the router's
+  connectivity check on the lifted net `net31241` (DRT-0206), and the
+  first two routes each ended with 3 violations; the stage is open until
+  that is mended.
 - The testbench catches some stuck row-slot clock gates of the third row
   slot only in `test=random +seed=7` (found by the review of the lane-gate
   change, `runs/dataflow_trials.rst`); no directed test covers them.
