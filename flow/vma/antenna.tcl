@@ -28,9 +28,19 @@ file mkdir $reports_dir
 # since a session holds one database and the router's mend of DRT-1231 needs a fresh one.
 # A round that finds no pin over the rule, and the check after the last round, write no
 # database.
+# ANTENNA_FIRST_ROUND resumes the stage at a later round from the database and report that
+# the round before it left in the build folder.
 if {![info exists ::env(ANTENNA_ROUND)]} {
+    set first [expr {[info exists ::env(ANTENNA_FIRST_ROUND)] ? $::env(ANTENNA_FIRST_ROUND) : 1}]
     set current $in_db
-    for {set round 1} {$round <= $rounds + 1} {incr round} {
+    if {$first > 1} {
+        set current $build_dir/6_antenna_[expr {$first - 1}].odb
+        foreach needed [list $current ${report_prefix}_[expr {$first - 1}].rpt] {
+            if {![file exists $needed]} { error "no $needed to resume the antenna stage at round $first" }
+        }
+        puts "antenna stage resumed at round $first from $current"
+    }
+    for {set round $first} {$round <= $rounds + 1} {incr round} {
         set next $build_dir/6_antenna_$round.odb
         file delete $next
         exec env ANTENNA_ROUND=$round ANTENNA_ROUND_IN=$current ANTENNA_ROUND_OUT=$next \

@@ -402,23 +402,56 @@ proc buffer_electrical_misses {corner report gate_buffer wire_buffer} {
     return $buffered
 }
 
-# Detailed route in a session of its own, which mends DRT-1231. On a routed database whose
-# cells changed, the router can stop with "Pin X does not have access point" on a pin whose
-# net kept its wires (run route-i's repair stage, _115788_/RESET_B, 13 minutes into the
-# stage's route). A second route in the same session then reported the first one's 13,243
-# violations for 30 iterations without working on them, so each attempt is a session of its
-# own: the named pins' nets lose their wires here and the route starts again on the saved
-# database, inside the nets' stored guides.
+# Detailed route in a session of its own, which mends DRT-1231 and DRT-0206. On a routed
+# database whose cells changed, the router can stop with "Pin X does not have access point"
+# on a pin whose net kept its wires (run route-i's repair stage, _115788_/RESET_B, 13 minutes
+# into the stage's route). A second route in the same session then reported the first one's
+# 13,243 violations for 30 iterations without working on them, so each attempt is a session
+# of its own: the named pins' nets lose their wires here and the route starts again on the
+# saved database, inside the nets' stored guides.
+# The router can also stop in its closing connectivity check (DRT-0206, "1 pin not visited")
+# on a net that came in with wires: in run route-l's third antenna round, net31241, whose
+# runs the second round had lifted and routed clean, was ripped up in a guide-tile iteration
+# and left open at its driver. Such a net loses its wires too and is routed afresh inside its
+# guides, as the round that laid it did. A net that came in without wires is not mended:
+# the same route would only repeat.
 proc route_in_own_session {block in_db out_db attempts} {
     set mends [file rootname $out_db].mends
+    set log [file rootname $out_db].log
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
         write_db $in_db
-        file delete $mends $out_db
-        exec env ROUTE_IN=$in_db ROUTE_OUT=$out_db ROUTE_MENDS=$mends \
-            openroad -threads [ord::thread_count] -no_init -exit $::env(FLOW_DIR)/vma/route_session.tcl \
-            >@ stdout 2>@ stderr
-        if {[file exists $out_db]} {
+        file delete $mends $out_db $log
+        set failed [catch {
+            exec env ROUTE_IN=$in_db ROUTE_OUT=$out_db ROUTE_MENDS=$mends \
+                openroad -threads [ord::thread_count] -no_init -exit $::env(FLOW_DIR)/vma/route_session.tcl \
+                |& tee $log >@ stdout
+        } message]
+        if {!$failed && [file exists $out_db]} {
             return
+        }
+        if {$failed} {
+            set f [open $log]
+            set text [read $f]
+            close $f
+            set names {}
+            foreach {all name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+                if {$name ni $names} { lappend names $name }
+            }
+            if {![string match *DRT-0206* $text] || ![llength $names]} {
+                error "route session: $message"
+            }
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "router connectivity check: no net $name"
+                }
+                if {[$net getWire] eq "NULL"} {
+                    error "router connectivity check: net $name came in without wires and its own route left it open"
+                }
+                odb::dbWire_destroy [$net getWire]
+                puts "router connectivity check on $name: its wires taken out"
+            }
+            continue
         }
         if {![file exists $mends]} {
             error "route session wrote neither $out_db nor $mends"
@@ -444,5 +477,5 @@ proc route_in_own_session {block in_db out_db attempts} {
             puts "router pin $pin: wires of [$net getName] taken out"
         }
     }
-    error "detailed route: pins without an access point after $attempts attempts"
+    error "detailed route: not routed after $attempts attempts"
 }
