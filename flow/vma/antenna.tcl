@@ -143,7 +143,25 @@ set pins [antenna_pins $report]
 set nets {}
 foreach triple $pins { lassign $triple n; if {$n ni $nets} { lappend nets $n } }
 puts "antenna round $round: [llength $pins] pins on [llength $nets] nets over the rule"
-if {![llength $pins] || $round > $rounds} exit
+
+# Nets that the previous round's router left in violation are planned again round the macros.
+# In run route-l the first round's route left a short between two store-data nets of bank 4
+# and a spacing miss of a third, all on met1 where their guides ran along the top edge of
+# bank 1's macro, 1 um from its obstruction; the second to fourth rounds' routers kept them
+# for 30 iterations each.
+set left {}
+if {$round > 1} {
+    set drc ${report_prefix}_drc_[expr {$round - 1}].rpt
+    if {![file exists $drc]} { error "no router report $drc of the previous round" }
+    set f [open $drc]
+    set text [read $f]
+    close $f
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni $left} { lappend left $name }
+    }
+}
+puts "antenna round $round: [llength $left] nets left in violation by the previous round's router"
+if {(![llength $pins] && ![llength $left]) || $round > $rounds} exit
 
 # one diode at each pin, placed on the pin, then legalized with every other cell locked
 set diodes {}
@@ -161,18 +179,27 @@ foreach triple $pins {
     $diode setPlacementStatus PLACED
     lappend diodes [list $diode $net $px $py [[$inst getMaster] isBlock]]
 }
+# The earlier rounds' diodes are locked too: left free, the second round's legalization of
+# run route-l moved antenna_diode_1439 of the first round by two sites, off the wire that
+# joined it, and net31190 went to the views with the diode open (its SPEF net has no
+# parasitics at the driver). Any cell that moves all the same has its nets routed again.
+array set new_diode {}
+foreach entry $diodes { set new_diode([[lindex $entry 0] getName]) 1 }
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_diode_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists new_diode([$inst getName])]} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked $inst [$inst getLocation]
     }
 }
-foreach entry $diodes { [lindex $entry 0] setPlacementStatus PLACED }
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {200 100}
-foreach inst $locked { $inst setPlacementStatus PLACED }
+set moved {}
+foreach {inst place} $locked {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $place} { lappend moved $inst }
+}
 check_placement -verbose
 
 # join each diode, drop its net's wires, and widen the guides to the diode's gcell
@@ -204,6 +231,15 @@ foreach entry $diodes {
     if {$ax0 != $bx0 || $ay0 != $by0} { incr wider }
 }
 foreach net $held { $net setDoNotTouch 1 }
+foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {$net ni $changed} { lappend changed $net }
+    }
+}
+puts "antenna round $round: [llength $moved] placed cells moved by the legalization, their nets routed again"
 
 # A pin over the rule in the previous round too already has a diode a few microns away, but
 # the router joined that diode elsewhere on the net, so the long run into the gate stays
@@ -264,7 +300,15 @@ puts "antenna round $round: [llength $diodes] diodes on [llength $changed] nets,
 # A net whose old guides crossed a macro goes round it: in run route-h3's first antenna
 # stage, store_data[12] of bank 0 was routed again inside its route-stage guides over
 # bank 1 and left 68 shorts there after two rounds of 30 iterations.
-detour_macro_crossings $block $pitch
+set replanned {}
+foreach name $left {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name of the previous round's router report is not in the database" }
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend replanned $name
+}
+detour_macro_crossings $block $pitch 0 $replanned
 drop_misread_wires $block
 set ::env(ROUTE_DRC) ${report_prefix}_drc_$round.rpt
 route_in_own_session $block $build_dir/6_antenna_${round}_placed.odb $::env(ANTENNA_ROUND_OUT) 6

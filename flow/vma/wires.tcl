@@ -156,7 +156,10 @@ proc guides_stray {net reach} {
 # congestion, led changed nets far round it: in run route-i the guides of net24855, whose
 # pins lie within 87 x 253 um, reached the die's east edge 700 um away, and its route grew
 # from 498 to 3,735 um (7.064 ns of slew at ss in sign-off).
-proc detour_macro_crossings {block pitch {reach 0}} {
+#
+# Nets named in forced, whose wires the caller has taken out, are planned round the macros
+# whatever their guides (the antenna stage's nets that a round's router left in violation).
+proc detour_macro_crossings {block pitch {reach 0} {forced {}}} {
     set tech [[ord::get_db] getTech]
     set boxes [macro_boxes $block]
     set die [$block getDieArea]
@@ -166,7 +169,7 @@ proc detour_macro_crossings {block pitch {reach 0}} {
     set strays 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-        if {[guides_cross_macro $net $boxes [expr {2 * $pitch}]]} {
+        if {[$net getName] in $forced || [guides_cross_macro $net $boxes [expr {2 * $pitch}]]} {
             lappend crossing $net
         } elseif {$reach > 0 && [llength [$net getGuides]] && [guides_stray $net $reach]} {
             lappend crossing $net
@@ -410,10 +413,10 @@ proc buffer_electrical_misses {corner report gate_buffer wire_buffer} {
 # of its own: the named pins' nets lose their wires here and the route starts again on the
 # saved database, inside the nets' stored guides.
 # The router can also stop in its closing connectivity check (DRT-0206, "1 pin not visited")
-# on a net that came in with wires: in run route-l's third antenna round, net31241, whose
-# runs the second round had lifted and routed clean, was ripped up in a guide-tile iteration
-# and left open at its driver. Such a net loses its wires too and is routed afresh inside its
-# guides, as the round that laid it did. A net that came in without wires is not mended:
+# on a net that came in with wires that no longer reach one of its pins: in run route-l's
+# third antenna round, net31241, one of whose diodes that round's legalization had moved off
+# its wire (the antenna stage now locks the earlier diodes). Such a net loses its wires too
+# and is routed afresh inside its guides. A net that came in without wires is not mended:
 # the same route would only repeat.
 proc route_in_own_session {block in_db out_db attempts} {
     set mends [file rootname $out_db].mends
