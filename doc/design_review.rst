@@ -11,9 +11,10 @@ G1e35 after the clock tree. Row 26 comes from the records of run route-g
 (``runs/route_seventh.rst``), rows 27 to 29 from those of runs route-h1 and
 route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``),
 rows 30 and 31 from those of run route-h3, row 32 from those of runs
-route-i and route-i1 (``runs/route_ninth.rst``) and row 33 from the
-antenna trial of ``runs/route_tenth.rst``. Rows 21, 22, 25, 29, 31,
-32 and 33 are open. Bench runs
+route-i and route-i1 (``runs/route_ninth.rst``), row 33 from the
+antenna trial of ``runs/route_tenth.rst`` and row 34 from runs route-l1 and
+route-l2 there. Rows 21, 22, 25, 29, 31 and 33 are open, and row 32 for
+setup. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -381,9 +382,11 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        put a clkbuf_1 on 1,133 um in trial route-k) and puts a repeater at
        least every 1,000 um: in run route-l it added 418 buffers on 390
        long wires, and the repaired, extracted wires read a worst slew of
-       1.92 ns at ss with 192 violator rows (``runs/route_tenth.rst``). A
-       buffer for each cluster of loads is still needed.
-     - sign-off ``electrical``; route-l's measurement on extracted wires
+       1.92 ns at ss with 192 violator rows (``runs/route_tenth.rst``);
+       route-l2's sign-off reads 193 slew and 17 capacitance pins over at
+       ss, worst 1.912 ns, and none at tt. A buffer for each cluster of
+       loads is still needed.
+     - sign-off ``electrical`` of run route-l2
    * - 32
      - Route-i1's setup at ss is -5.911 ns against route-h2's -3.615 ns,
        and its worst slew 7.064 ns against 3.561 ns. The repair stage's
@@ -393,13 +396,15 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        route grew from 498 to 3,735 um. The worst path passes
        ``electrical_buffer_2``, whose guides reach 750 um beyond its pins.
      - serious
-     - Open until a sign-off shows it: from ``6a9f3c3`` the repair stage
-       plans every net whose guides stray more than 69 um from its pins
-       again round the macros, ignoring congestion, and leaves the
-       congestion to the detailed router. In trial route-k (182 such nets)
-       the repaired and extracted wires read -3.331 ns of setup at ss and
-       77 electrical violator rows, against -5.829 ns and 220 in route-i.
-     - sign-off ``slack`` and ``electrical`` of run route-i1
+     - Fixed for the strays: from ``6a9f3c3`` the repair stage plans every
+       net whose guides stray more than 69 um from its pins again round
+       the macros, ignoring congestion, and leaves the congestion to the
+       detailed router. In trial route-k (182 such nets) the repaired and
+       extracted wires read -3.331 ns of setup at ss and 77 electrical
+       violator rows, against -5.829 ns and 220 in route-i; route-l2's
+       sign-off, with 462 such nets planned again, reads -1.880 ns and a
+       worst slew of 1.912 ns. Setup stays open in the grant loop (row 21).
+     - sign-off ``slack`` and ``electrical`` of runs route-i1 and route-l2
    * - 29
      - The clk tree has 6.047 ns insertion and 2.320 ns skew at ss (route-h2)
        against 2.5 and 0.25 ns. Cells take 5.6 of 6.0 ns over six to nine
@@ -431,8 +436,26 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        two layers up, and the stage runs four rounds. On route-i's
        third-round database the pins over the rule went from 41 to 1, and
        a further round's diode took the last one (``runs/route_tenth.rst``).
-       In run route-l the stage left 7 pins after two rounds (route-i 55),
-       but the third round's route stopped in the router's connectivity
-       check on the lifted net ``net31241`` (DRT-0206), cause not found.
+       In run route-l the stage left 7 pins after two rounds (route-i 55);
+       route-l2's sign-off finds 2 nets over the rule, a met1 run inside
+       one gcell (429.77) and a met3 run (414.40), which the lift does not
+       move. Open for those two.
      - the antenna stage's router check (``antenna_N.rpt``); sign-off
-       ``antenna`` of run route-l
+       ``antenna`` of run route-l2
+   * - 34
+     - Each antenna round locked every placed cell except the diodes, so
+       the new diodes' legalization moved earlier rounds' diodes off the
+       wires that joined them (37 in route-l's second round, 7 in its
+       third, 5 in its fourth). The router's connectivity check stopped
+       route-l's third round on ``net31241`` (DRT-0206), and in route-l1
+       ``net31190``'s diode was open in the final database.
+     - serious
+     - Fixed in ``70a5b80``: every placed cell except the round's new
+       diodes is locked, any cell that moves all the same has its nets
+       routed again, and the nets that the previous round's router left
+       in violation are planned round the macros. In route-l2 no earlier
+       cell moved, every round routed to 0 violations, and the sign-off
+       routing check finds 0 opens and LVS is clean.
+     - the views check (``scripts/check_views.py``, which failed on
+       route-l1's open diode); sign-off ``routing`` and ``lvs`` of run
+       route-l2

@@ -577,7 +577,7 @@ rows and gaps       4 x 416.54 + 890 + 2 x 50           2,656.16
 top, bottom margin  (2,736.24 - 2,656.16) / 2           40.04
 ==================  ==================================  ==========
 
-That die is 5,759,317 um2, 1.57 times the set outline, and the cells fill
+That die is 5,759,238 um2, 1.57 times the set outline, and the cells fill
 about a sixth of its free core instead of 45%. The placer's target density
 is 0.35, and every cell is kept one site clear of its neighbours on each
 side for pin access. Both misses are listed as pending with the figures of

@@ -36,6 +36,8 @@ route-h3    (32)      antenna (34)    n/a        n/a       n/a      n/a         
 route-i     (35)      final (36)      -3.447     -1,964    +0.079   1,843        0          n/a
 route-i1    (35)      sign-off (37)   -5.911     -2,623    +0.091   1,843        0 (38)     642,874, 18.7%
 route-l     (39)      repair (40)     -1.841     -604.9    +0.071   1,986        0          n/a
+route-l1    (41)      views (42)      -1.878     -620.7    +0.088   1,986        2          n/a
+route-l2    (41)      sign-off (43)   -1.880     -621      +0.089   1,986        0 (44)     691,705, 20.2%
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -220,6 +222,23 @@ extraction at ss and timing in the functional mode on it; hold is the
 stage's own at ff before its repair. The router's count is the stage's
 last iteration.
 
+(41) Route-l's route and repair databases, with its antenna stage resumed
+(``ANTENNA_FIRST_ROUND``): route-l1 is ``make signoff THREADS=12
+RECORD=--record ANTENNA_FIRST_ROUND=3`` at ``bfea213``, route-l2 the same
+with ``ANTENNA_FIRST_ROUND=2`` at ``70a5b80``, from route-l's first-round
+database. In ``route_tenth.rst``.
+
+(42) Timing is the finish stage's on its extracted wires (ss; hold at ff);
+DRC is the router's count after the last antenna round. The views check
+failed on an open diode (a diode moved off its wire by a later round's
+legalization), so the make run stopped before sign-off.
+
+(43) As (37), on route-l2's final database. Hold is the worst over all
+corners and modes (ff). The verdict is SIGNOFF OPEN: antenna (2 nets),
+slack, clocks, electrical and the die-area goal, each with a pending row.
+
+(44) The deck's DRC; the sign-off routing check and LVS pass too.
+
 Records
 -------
 
@@ -254,13 +273,14 @@ Records
 * ``route_ninth.rst``: guides round the macros, buffers on electrical
   misses, the antenna stage, and the runs of the rebuilt flow.
 * ``route_tenth.rst``: the electrical and antenna trials on route-i's and
-  route-k's databases, repeaters on long wires, lifted antenna runs, and
-  run route-l.
+  route-k's databases, repeaters on long wires, lifted antenna runs, run
+  route-l, the moved diodes found in route-l1, and route-l2's sign-off;
+  excerpts of route-l2's reports in ``route_tenth/``.
 * ``clock_tree_trials.rst``: trials of the clk tree's construction on
   route-i's placement, and the construction chosen for the next run.
 * ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and
   2.3 ns skew go, and the changes that follow.
-* ``signoff.csv``: the main figures of run route-i1, written by ``make
+* ``signoff.csv``: the main figures of run route-l2, written by ``make
   signoff RECORD=--record`` (``signoff run signoff/vma.toml --record``) on
   its database and read by the sign-off command's ``record`` check; it is
   not edited by hand.

@@ -129,7 +129,7 @@ Result
 The three attempts at the set outline (floorplan and routing resources in
 ``outline_trials.rst``, the data flow here) left it unroutable, and the
 smallest outline tried that comes near a clean global route is G1e35,
-2,104.8 x 2,736.24 um (5,759,317 um2, 1.57 times the set outline's area).
+2,104.8 x 2,736.24 um (5,759,238 um2, 1.57 times the set outline's area).
 The flow moves to it with density 0.35 and the padding (commit
 ``367db3d``). The overflow of 2,069 is not zero, and the detailed route of
 run route-e judges it. An outline between the working one and G1e35 with

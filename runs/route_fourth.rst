@@ -61,7 +61,7 @@ constrained, exceptions, sdc, macros, mutants).
 =========================  ================  ================
 figure                     route-d           route-e0
 =========================  ================  ================
-die area (um2)             4,593,742         5,759,317
+die area (um2)             4,593,742         5,759,238
 utilization                25.4%             16.6%
 global route overflow      14,078            2,284
 router violations          384,225           19

@@ -1,5 +1,5 @@
 Tenth pass: the chosen clock tree signed off, repeaters on long wires, lifted antenna runs
-=========================================================================================
+==========================================================================================
 
 Route-i1 was open on setup, clocks, electrical limits, 40 antenna nets and
 the outline (``route_ninth.rst``). Since then the flow carries the clock
@@ -94,7 +94,7 @@ rounds (``ANTENNA_ROUNDS``, from three), since a lift can leave a new pin
 for the next round's diode.
 
 Run route-l: the flow of ``82adc0d`` from the route stage's inputs on
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 ``make build/vma/6_route.odb THREADS=12``, then
 ``make build/vma/6_repair_route.odb THREADS=12`` and
@@ -186,3 +186,132 @@ cause has not been found. The make run stopped there (``make: ***
 [build/vma/6_final.odb] Error 1``), so route-l has no final database, no
 fill, GDS, hand-off views or sign-off, and the two rounds' 3 router
 violations were not examined.
+
+The cause, found later: the third round's legalization had moved one of
+``net31241``'s diodes off the wire that joined it (next section).
+
+Route-l's antenna stage again: route-l1 and route-l2
+----------------------------------------------------
+
+Both resume the stage on route-l's own databases (``ANTENNA_FIRST_ROUND``,
+from ``bfea213``), so the route and repair stages' databases stay route-l's.
+``bfea213`` and ``70a5b80`` change ``flow/vma/wires.tcl``, whose text the
+route and repair stages' content stamps include; their stamps were
+refreshed by hand and their databases kept, since the changed code acts
+only where a route fails or in the antenna stage, and neither stage's route
+had failed. A clean build runs every stage.
+
+Route-l1 (``make signoff THREADS=12 RECORD=--record ANTENNA_FIRST_ROUND=3``
+at ``bfea213``, which adds a mend for DRT-0206 to the route sessions):
+
+- round 3 (7 pins on 6 nets) routed without the connectivity stop this
+  time and ended with 2 router violations after 30 iterations, the same
+  two as rounds 1 and 2 left: a met1 short between bank 4's
+  ``store_data[20]`` and ``store_data[21]``, and a met1 spacing miss of
+  ``store_data[26]`` to bank 1's obstruction, at (699.3, 926.4) um, the
+  top right corner of bank 1's macro, whose met1 and met2 obstruction
+  reaches 1 um beyond the macro. The three nets' guides ran along the
+  macro's top edge on met1, in the gcell row that the macro overlaps by
+  0.8 um;
+- round 4: 2 pins on 2 nets, both over again and on met1 and met3,
+  nothing lifted; the route kept the same 2 violations; round 5 checked 2
+  pins on 2 nets;
+- the finish stage read func setup -1.878 ns at ss, hold +0.088 ns at ff;
+- the views check (``scripts/check_views.py``) failed on every corner's
+  SPEF: "2 loaded drivers have no parasitics, place31194/X
+  antenna_diode_1439/DIODE". Its net, ``net31190``, had a wire, but the
+  extracted net lacked the diode's pin: the diode stood at x = 121.90 um,
+  and its wire ended at the diode's first place, x = 122.82 um.
+
+The cause: each round locked every placed cell except the diodes, so the
+earlier rounds' diodes were free to move when the new ones were
+legalized, and the nets they left were not routed again. Diode places
+compared between each round's input and its legalized database:
+
+==============================  ===============  ============================
+round                           earlier diodes   nets, among them
+                                moved
+==============================  ===============  ============================
+2 (input: round 1's database)   37               ``net31241``, ``net31190``
+3                               7                ``net31241``, ``net29796``
+4                               5                ``net29079``, ``net29796``
+==============================  ===============  ============================
+
+So route-l's DRT-0206 on ``net31241`` was a diode moved off its wire in
+the third round, and route-l1 carried up to 49 such moved diodes into its
+final database; the router's connectivity check stopped route-l on one of
+them, route-l1's views check caught the one whose driver lost its
+parasitics, and the others were not counted. ``70a5b80`` locks every placed cell except the
+round's new diodes, routes again the nets of any cell that moves all the
+same (none moved in route-l2's rounds), and plans round the macros the
+nets that the previous round's router left in violation
+(``detour_macro_crossings`` with those nets named), since for them the
+router kept its own failing solution round after round.
+
+Route-l2 (``make signoff THREADS=12 RECORD=--record ANTENNA_FIRST_ROUND=2``
+at ``70a5b80``, from round 1's database of route-l, which had no earlier
+diodes to move; antenna stage 1,170 s):
+
+=====  ======================  ==============================  =======================
+round  pins over rule (nets)   change                          router
+=====  ======================  ==============================  =======================
+2      135 (109)               58 nets lifted, 269 runs; 135   0 violations in 7
+                               diodes; 5 nets of round 1's     iterations
+                               router report planned round
+                               the macros
+3      5 (4)                   2 over again, nothing lifted;   0 violations in 6
+                               5 diodes
+4      2 (2)                   2 over again, on met1 and       0 violations in 4
+                               met3, nothing lifted; 2 diodes
+5      2 (2)                   (check only)
+=====  ======================  ==============================  =======================
+
+The routed and filled database has 2,759 diodes, 7.661 m of wire and
+800,692 vias; no cell other than the rounds' own diodes moved.
+
+Sign-off of route-l2
+--------------------
+
+The views check passed (0 failures; 294 drivers without parasitics, none
+loaded). The project's checks and ``signoff run signoff/vma.toml --record``
+(summary in ``route_tenth/signoff_summary.txt``):
+
+=====================================  ======================  =====================
+figure                                 route-i1                route-l2
+=====================================  ======================  =====================
+verdict                                SIGNOFF FAIL [2]_       SIGNOFF OPEN
+func setup at ss, extracted            -5.911 ns, TNS -2,623   -1.880 ns, TNS -621
+                                       (1,017 endpoints)       (737 of 18,449)
+func setup at tt, ff                   +2.155, +3.369 ns       +3.402, +4.112 ns
+hold, worst over modes and corners     +0.091 ns (tt)          +0.089 ns (ff)
+clk insertion, skew (project check)    6.076, 2.341 ns         4.880, 1.300 ns
+port skew, clock pin slew at tt        0.621 ns, 1,170 pins    0.411 ns (met), 10
+                                       over (573 ps)           pins over (378 ps)
+ring_clk insertion, skew               0.845, 0.106 ns         0.840, 0.104 ns
+slew, capacitance pins at ss           301 and 19              193 and 17
+worst slew at ss                       7.064 ns                1.912 ns
+antenna nets                           40 (worst 1,062)        2 (429.8 on met1,
+                                                               414.4 on met3)
+router, DRC deck, LVS                  0, 0, clean             0, 0, clean
+utilization (project check)            18.7%                   20.2%
+cell area in the sign-off count        650,241 um2             698,609 um2
+power at tt, IR drop                   143.9 mW, 1.96 mV       158.5 mW, 1.96 mV
+wire                                   7.686 m                 7.661 m
+=====================================  ======================  =====================
+
+.. [2] Only because the pending rows of routing, DRC and LVS were still
+   listed; with them removed the verdict was SIGNOFF OPEN (route-i1r).
+
+Open in route-l2, each with a pending row: antenna (2 nets, 7% and 4%
+over the rule; both were over in rounds 3 and 4 beside their new diodes,
+and the lift moves neither met3 nor met1 runs inside one gcell), setup
+(``_116020_/Q`` to ``_114313_/D``, -1.880 ns: the path runs 13.25 ns
+through the grant and ``slot_arb.commit[0].load_commit_buffer``, a buf_4
+on 268 fF, and its launch clock arrives 0.60 ns after the capture clock,
+0.45 ns after the pessimism removal;
+``route_tenth/setup_worst_ss.txt``), the clock tree's insertion and skew
+and 10 clock pins over 150 ps at tt, electrical (193 slew pins, worst
+1.912 ns at ``_084326_/A``, many of them the scan-enable inputs of queue
+1's clock-gate copies; ``route_tenth/slew_worst_ss.txt``), the reserve
+(every load-commit net -1.880 to -0.824 ns against +2.5 ns), the die area
+and the utilization.
