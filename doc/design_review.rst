@@ -12,9 +12,9 @@ G1e35 after the clock tree. Row 26 comes from the records of run route-g
 route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``),
 rows 30 and 31 from those of run route-h3, row 32 from those of runs
 route-i and route-i1 (``runs/route_ninth.rst``), row 33 from the
-antenna trial of ``runs/route_tenth.rst`` and row 34 from runs route-l1 and
-route-l2 there. Rows 21, 22, 25, 29, 31 and 33 are open, and row 32 for
-setup. Bench runs
+antenna trial of ``runs/route_tenth.rst``, row 34 from runs route-l1 and
+route-l2 there, and row 35 from run eco-l2 (``runs/eco_trial.rst``). Rows
+21, 22, 25, 29, 31, 33 and 35 are open, and row 32 for setup. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -385,7 +385,10 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        1.92 ns at ss with 192 violator rows (``runs/route_tenth.rst``);
        route-l2's sign-off reads 193 slew and 17 capacitance pins over at
        ss, worst 1.912 ns, and none at tt. A buffer for each cluster of
-       loads is still needed.
+       loads is still needed: trial elec-l2 (``scripts/electrical_trial.tcl``
+       on route-l2's final database) left 0 rows at ss for 4 ps of setup,
+       with 6 new antenna nets on its trunks, so it must run before the
+       antenna stage.
      - sign-off ``electrical`` of run route-l2
    * - 32
      - Route-i1's setup at ss is -5.911 ns against route-h2's -3.615 ns,
@@ -459,3 +462,16 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
      - the views check (``scripts/check_views.py``, which failed on
        route-l1's open diode); sign-off ``routing`` and ``lvs`` of run
        route-l2
+   * - 35
+     - The late change does not route on the base: on route-l2's final
+       database its detailed route went from 16,331 to 6,280 violations in
+       six iterations (run eco-l2), and after two iterations 7,343 of
+       8,546 were met1 and met2 shorts, 80% within about 220 x 265 um of
+       the arbiter, on the change's own nets and the load rows; the changed
+       nets' wire grew by 0.25 m.
+     - serious
+     - Open. The base must leave routing room at the arbiter for the
+       change (a lower placement density or a reserved region there) and
+       select the loop's rows before the grant (row 17's reserve);
+       ``runs/eco_trial.rst``.
+     - ``make eco``; run eco-l2

@@ -38,6 +38,8 @@ route-i1    (35)      sign-off (37)   -5.911     -2,623    +0.091   1,843       
 route-l     (39)      repair (40)     -1.841     -604.9    +0.071   1,986        0          n/a
 route-l1    (41)      views (42)      -1.878     -620.7    +0.088   1,986        2          n/a
 route-l2    (41)      sign-off (43)   -1.880     -621      +0.089   1,986        0 (44)     691,705, 20.2%
+elec-l2     (45)      trial (45)      -1.884     n/a       +0.088   n/a          0          n/a
+eco-l2      66aa92a   eco route (46)  n/a        n/a       n/a      (46)         8,546      n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -239,6 +241,18 @@ slack, clocks, electrical and the die-area goal, each with a pending row.
 
 (44) The deck's DRC; the sign-off routing check and LVS pass too.
 
+(45) ``scripts/electrical_trial.tcl`` on a copy of route-l2's final
+database: buffers on load clusters for the 27 nets over a limit, routed
+and extracted; 0 slew and capacitance rows at ss (210 before), the router's
+count after 28 iterations. Timing at ss, hold over ss and ff. In
+``route_tenth.rst``.
+
+(46) ``make eco THREADS=8``: the late change on route-l2's final database;
+its global route finished with congestion, and its detailed route was
+stopped after six iterations (6,280). DRC is the router's report after two
+iterations of a rerun with ``ROUTE_END_ITERATION=1`` (eco-l2a). In
+``eco_trial.rst``.
+
 Records
 -------
 
@@ -257,7 +271,7 @@ Records
 * ``wire_by_unit.rst``: wire and route overflow by unit on the set outline,
   and the data-flow changes they point to.
 * ``eco_trial.rst``: the late change applied to the base's clock-tree
-  database and timed.
+  database and timed, and its route on route-l2's final database.
 * ``route_third.rst``: ``make signoff`` on the working outline.
 * ``route_fourth.rst``: ``make route`` and sign-off on the route outline.
 * ``dataflow_trials.rst``: the data-flow attempt on the set outline, cell

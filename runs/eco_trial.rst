@@ -66,3 +66,40 @@ set outline. Reports are in ``eco_trial_route/``.
 The trial needed one fix: repair had sized a load-candidate buffer from
 ``buf_2`` to ``buf_4``, and the script required ``buf_2``; the candidate
 buffers are only read, so any buffer size is now taken.
+
+The late change on route-l2's final database (run eco-l2)
+---------------------------------------------------------
+
+``make eco THREADS=8`` at ``66aa92a``: the patched RTL's synthesis, then
+``flow/vma/eco.tcl`` in its final mode on route-l2's ``6_final.odb``. The
+script added the 184 cells and swapped 16 (0.257% of the base's 77,792
+cells, 0 moved), legalized them with every other cell locked, took out the
+wires of every net that a new or swapped cell touches, and planned those
+nets by the incremental global route, which finished with congestion.
+
+The detailed route went 16,331, 8,546, 7,870, 7,025, 6,566 and 6,280
+violations in its first six iterations, about 6.5 minutes each on 8
+threads, and was stopped as not converging; the make run has no
+late-change layout. The same script with ``ROUTE_END_ITERATION=1`` (run
+eco-l2a, 8 threads, the same counts) wrote the router's report after its
+second iteration:
+
+- 8,546 violations: 7,343 shorts, 1,185 metal spacing, 18 cut; 4,649 on
+  met1, 3,388 on met2, 379 on met3, 113 on met4;
+- 80% of them lie within x = 911 to 1,128 um and y = 1,389 to 1,654 um,
+  the arbiter's area above the die centre, where the change's cells go;
+- the nets most often named are the change's own (``slot_arb.lead[0]``
+  and ``[1]``, ``slot_arb.retry_mark[10]`` to ``[12]``,
+  ``slot_arb.load_candidate[11]``), the load rows (``load_row[38]``,
+  ``[40]``, ``[47]``, ``[2]``), a bank's store row, and the supply rails
+  (265 entries on VGND and VPWR);
+- the routed wire grew from 7.661 m to 7.913 m, so the changed nets were
+  led far round the centre's congestion by the incremental global route;
+- the router's antenna check found 50 pins on 41 nets.
+
+So the base leaves no routing room for the change at the arbiter: the
+change's cells are legal, but their nets and the load rows they join must
+cross the block's most congested area on met1 and met2. Room has to be
+made in the base (a lower placement density or a reserved region at the
+arbiter, and the loop's rows selected before the grant, as above), which
+is the closure's open item on the late change.

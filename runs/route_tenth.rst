@@ -315,3 +315,48 @@ and 10 clock pins over 150 ps at tt, electrical (193 slew pins, worst
 1's clock-gate copies; ``route_tenth/slew_worst_ss.txt``), the reserve
 (every load-commit net -1.880 to -0.824 ns against +2.5 ns), the die area
 and the utilization.
+
+Trial: load clusters for the electrical misses (trial elec-l2)
+--------------------------------------------------------------
+
+Route-l2's 210 slew and capacitance rows at ss lie on 27 nets of three
+kinds: four clock-gate enable and scan-enable nets, each a buf_16 of the
+repair stage driving 36 to 67 gate copies spread over up to 440 x 820 um
+(``net34831``: 44 pins over); logic cells of size 0 to 2 on 100 to 730 um
+of wire (``_029821_``, an o221ai_2, to two loads 214 um away); and buf_2
+repeaters on 550 to 650 um. The repair stage's one buffer a net cannot
+mend the first kind, and the second and third arose in its own route.
+
+``scripts/electrical_trial.tcl`` (as committed beside this record, 4
+threads, on a copy of route-l2's final database with its ss and ff SPEF):
+each net over a
+limit gets a buf_8 beside a logic driver, and its loads are split by a
+200 um grid, each grid cell with loads of a net that spans more than one
+getting a buf_4 (buf_8 above eight loads) at its loads' centre; the new
+cells are legalized with every other cell locked, the changed nets go
+through the incremental global route and the route session, and the result
+is extracted at ss and ff and timed.
+
+=================================  ===================  ====================
+figure                             route-l2 (base)      trial elec-l2
+=================================  ===================  ====================
+nets changed, buffers added        -                    27, 81
+slew and capacitance rows at ss    210                  0
+func setup at ss (WNS)             -1.880 ns            -1.884 ns
+hold, worst of ss and ff           +0.087 ns            +0.088 ns
+router                             0                    0 after 28
+                                                        iterations (2,394 at
+                                                        the first, 60 min)
+wire, vias                         7.661 m, 800,692     7.666 m, 801,661
+antenna check (router's)           2 nets               8 nets: 6 new, on
+                                                        the new trunks (met3,
+                                                        one met4)
+=================================  ===================  ====================
+
+The rows at ss are counted in the same report as the base's 210
+(``report_check_types -max_slew -max_capacitance -violators``), which
+lists none after the trial. So clusters mend every electrical miss for
+4 ps of setup, but their trunks bring new antenna pins: the fix belongs
+before the antenna stage, as a stage of its own on the repaired and
+extracted wires, and is not yet in the flow. Its route took 28 iterations
+for 135 nets, in the same congestion as the repair stage's slow tail.

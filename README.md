@@ -35,8 +35,11 @@ and no longer lets a round's legalization move the earlier rounds' diodes
 (which had left opens in route-l1). Its route and repair stages are run
 route-l's, with the antenna stage resumed from route-l's first round. The
 late change has a patch, a testbench and a script; its timing trial on
-route-g's clock-tree database misses by 7.5 ns, and no late-change layout
-has passed its route yet. The picture shows run route-l2.
+route-g's clock-tree database misses by 7.5 ns, and on route-l2's final
+database its detailed route did not converge (8,546 violations after two
+iterations, 80% of them in the arbiter's area; run eco-l2,
+`runs/eco_trial.rst`), so there is no late-change layout yet. The picture
+shows run route-l2.
 
 ## Targets and measured results
 
@@ -176,7 +179,11 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   capacitance pins over at ss (worst 1.912 ns, most of them under 0.25 ns
   over the limit, many on the scan-enable inputs of queue 1's clock-gate
   copies) and none at tt. The one-buffer fix still runs after design
-  repair; a buffer for each cluster of loads is still to come. The
+  repair. A trial on route-l2's final database (elec-l2,
+  `scripts/electrical_trial.tcl`) put 81 buffers on load clusters of the
+  27 nets over a limit and left 0 rows at ss for 4 ps of setup, but its
+  trunks brought 6 new antenna nets, so it must become a stage before the
+  antenna stage; it is not in the flow yet. The
   stage's detailed route took 29 iterations, the last sixteen on one busy
   thread, so its changed nets must stay inside their congestion or be
   routed in windows.
@@ -190,10 +197,13 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   outline), because the granted rows are selected after the grant inside
   the loop and the compare waits for the whole loop (`runs/eco_trial.rst`).
   The loop must select or compare the rows before the grant. The late
-  change's script has run in its final form on route-h0's and route-h1's
-  databases, and both runs were stopped in their detailed route with 3,528
-  and 4,779 violations round the 184 new cells at the arbiter; there is no
-  late-change layout yet.
+  change's script has run in its final form on route-h0's, route-h1's and
+  route-l2's databases, and each run was stopped in its detailed route
+  round the 184 new cells at the arbiter (3,528, 4,779 and 6,280
+  violations; on route-l2 7,343 of 8,546 after two iterations were met1
+  and met2 shorts within about 220 x 265 um of the arbiter, and the
+  changed nets' wire grew by 0.25 m). The base must leave routing room
+  there; there is no late-change layout yet.
 - The clock tree misses 2.5 ns insertion and 0.25 ns skew (4.880 ns and
   1.300 ns in route-l2, 6.076 ns and 2.341 ns in route-i1) and 150 ps
   clock slew on 10 pins (1,170 in route-i1; design review row 22). Trials on route-i's placement chose gate copies of at most 8
