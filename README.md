@@ -206,17 +206,18 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   there; there is no late-change layout yet.
 - The clock tree misses 2.5 ns insertion and 0.25 ns skew (4.880 ns and
   1.300 ns in route-l2, 6.076 ns and 2.341 ns in route-i1) and 150 ps
-  clock slew on 10 pins (1,170 in route-i1; design review row 22). Trials on route-i's placement chose gate copies of at most 8
-  flops within 60 um that drive their flops directly, no promotion of late
-  gates and a clock wire estimate fitted to the routed clock nets: 4.799
-  ns and 1.068 ns at global route against 6.010 and 2.228, and 52 clock
-  pins over 150 ps against 1,888 (`runs/clock_tree_trials.rst`). The flow
-builds this tree from `82ef524`. Its route stage (run route-j) reads
-4.839 ns and 1.252 ns on extracted routed wires, against route-i's 6.045
-and 2.309 ns, and func setup -1.979 ns against -3.606 ns at the same
-stage; route-l2 signs it off at 4.880 ns and 1.300 ns. The free
-  tree's eight clkbuf_16 stages set the floor, so the targets need fewer
-  stages or a clock entry nearer the sinks' centre.
+  clock slew on 10 pins (1,170 in route-i1; design review row 22). Trials
+  on route-i's placement chose gate copies of at most 8 flops within 60 um
+  that drive their flops directly, no promotion of late gates and a clock
+  wire estimate fitted to the routed clock nets: 4.799 ns and 1.068 ns at
+  global route against 6.010 and 2.228, and 52 clock pins over 150 ps
+  against 1,888 (`runs/clock_tree_trials.rst`). The flow builds this tree
+  from `82ef524`. Its route stage (run route-j) reads 4.839 ns and 1.252
+  ns on extracted routed wires, against route-i's 6.045 and 2.309 ns, and
+  func setup -1.979 ns against -3.606 ns at the same stage; route-l2's sign-off
+  reads 4.880 ns and 1.300 ns. The free tree's eight clkbuf_16 stages
+  set the floor, so the targets need fewer stages or a clock entry nearer
+  the sinks' centre.
 - Antennas: 2 nets break the rule after the antenna stage's four rounds
   (route-l2; 40 in route-i1): `net29079` on met1 (429.77 against 400) and
   `net29796` on met3 at bank 0's `addr1[3]` (414.40). From `e3ef686` a pin
