@@ -360,3 +360,18 @@ lists none after the trial. So clusters mend every electrical miss for
 before the antenna stage, as a stage of its own on the repaired and
 extracted wires, and is not yet in the flow. Its route took 28 iterations
 for 135 nets, in the same congestion as the repair stage's slow tail.
+
+The two antenna nets left in route-l2, from its final database:
+
+- ``net29079`` (one buf driving 17 gates over 310 x 140 um): after its
+  lift every met1 guide is a single gcell, yet the router laid met1 runs
+  of 35 to 52 um off its guides, one of them (606 to 658 um at y = 1,418
+  um) on the side of ``_071914_/A1``. Its four diodes stand within 2.5 um
+  of that pin, so the router joins them to the net without a met1-level
+  path to that run. The lift does not reach met1 that the router lays off
+  its guides.
+- ``net29796`` (``place29800/X`` to bank 0's ``addr1[3]``): 300 um of met2
+  and 507 um of met4 in the 15 um west margin beside the macro, and 67 um
+  of met3 at the driver's end; its four diodes stand 98 um below the
+  pin's lower edge, where the legalization put them. The lift does not
+  move met3.
