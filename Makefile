@@ -59,6 +59,7 @@ $(eval $(call stamp,cts,$(LIB) flow/vma/cts.tcl $(SDC),clock tree|placement and 
 $(eval $(call stamp,groute,$(LIB) flow/vma/groute.tcl,placement and routing|routing))
 $(eval $(call stamp,droute,$(LIB) flow/vma/droute.tcl flow/vma/wires.tcl,placement and routing|routing))
 $(eval $(call stamp,repair,$(LIB) flow/vma/repair.tcl flow/vma/wires.tcl flow/vma/route_session.tcl flow/vma/extract.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
+$(eval $(call stamp,electrical,$(LIB) flow/vma/electrical.tcl flow/vma/wires.tcl flow/vma/route_session.tcl flow/vma/extract.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
 $(eval $(call stamp,antenna,$(LIB) flow/vma/antenna.tcl flow/vma/wires.tcl flow/vma/route_session.tcl,floorplan|placement and routing|routing))
 $(eval $(call stamp,finish,$(LIB) flow/vma/finish.tcl flow/vma/timing_model.tcl flow/vma/stream.py $(SDC),hand-off))
 
@@ -105,7 +106,11 @@ $(BUILD)/6_repair_route.odb: $(BUILD)/6_route.odb $(BUILD)/stamps/repair.md5
 	start=$$SECONDS; $(OPENROAD) flow/vma/repair.tcl 2>&1 | tee $(BUILD)/logs/6_repair.log; \
 	  echo "repair $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 
-$(BUILD)/6_final.odb: $(BUILD)/6_repair_route.odb $(BUILD)/stamps/antenna.md5
+$(BUILD)/6_electrical.odb: $(BUILD)/6_repair_route.odb $(BUILD)/stamps/electrical.md5
+	start=$$SECONDS; $(OPENROAD) flow/vma/electrical.tcl 2>&1 | tee $(BUILD)/logs/6_electrical.log; \
+	  echo "electrical $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
+
+$(BUILD)/6_final.odb: $(BUILD)/6_electrical.odb $(BUILD)/stamps/antenna.md5
 	start=$$SECONDS; $(OPENROAD) flow/vma/antenna.tcl 2>&1 | tee $(BUILD)/logs/6_antenna.log; \
 	  echo "antenna $$((SECONDS - start)) s" >> $(BUILD)/logs/runtime.txt
 

@@ -387,8 +387,10 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        ss, worst 1.912 ns, and none at tt. A buffer for each cluster of
        loads is still needed: trial elec-l2 (``scripts/electrical_trial.tcl``
        on route-l2's final database) left 0 rows at ss for 4 ps of setup,
-       with 6 new antenna nets on its trunks, so it must run before the
-       antenna stage.
+       with 6 new antenna nets on its trunks, so it runs before the
+       antenna stage as the electrical stage (``flow/vma/electrical.tcl``),
+       which left 0 rows at ss on route-l's repaired database (run
+       elec-l3); open until a sign-off after it.
      - sign-off ``electrical`` of run route-l2
    * - 32
      - Route-i1's setup at ss is -5.911 ns against route-h2's -3.615 ns,

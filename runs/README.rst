@@ -40,6 +40,7 @@ route-l1    (41)      views (42)      -1.878     -620.7    +0.088   1,986       
 route-l2    (41)      sign-off (43)   -1.880     -621      +0.089   1,986        0 (44)     691,705, 20.2%
 elec-l2     (45)      trial (45)      -1.884     n/a       +0.088   n/a          0          n/a
 eco-l2      66aa92a   eco route (46)  n/a        n/a       n/a      (46)         8,546      n/a
+elec-l3     (47)      stage (47)      -1.841     n/a       +0.095   n/a          5          n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -252,6 +253,12 @@ its global route finished with congestion, and its detailed route was
 stopped after six iterations (6,280). DRC is the router's report after two
 iterations of a rerun with ``ROUTE_END_ITERATION=1`` (eco-l2a). In
 ``eco_trial.rst``.
+
+(47) ``make build/vma/6_electrical.odb THREADS=12``, the electrical stage
+of the commit that adds it, on route-l's repaired database; timing (ss,
+hold over ss and ff) from its extracted wires beside the flow, with 0 slew
+and capacitance rows at ss (191 before); DRC is the router's count after
+its 30 iterations. No antenna stage or sign-off yet. In ``route_tenth.rst``.
 
 Records
 -------

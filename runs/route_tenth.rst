@@ -327,8 +327,8 @@ of wire (``_029821_``, an o221ai_2, to two loads 214 um away); and buf_2
 repeaters on 550 to 650 um. The repair stage's one buffer a net cannot
 mend the first kind, and the second and third arose in its own route.
 
-``scripts/electrical_trial.tcl`` (as committed beside this record, 4
-threads, on a copy of route-l2's final database with its ss and ff SPEF):
+``scripts/electrical_trial.tcl`` (as committed in ``dc1c3ed``, 4 threads,
+on a copy of route-l2's final database with its ss and ff SPEF):
 each net over a
 limit gets a buf_8 beside a logic driver, and its loads are split by a
 200 um grid, each grid cell with loads of a net that spans more than one
@@ -358,7 +358,7 @@ The rows at ss are counted in the same report as the base's 210
 lists none after the trial. So clusters mend every electrical miss for
 4 ps of setup, but their trunks bring new antenna pins: the fix belongs
 before the antenna stage, as a stage of its own on the repaired and
-extracted wires, and is not yet in the flow. Its route took 28 iterations
+extracted wires (next section). Its route took 28 iterations
 for 135 nets, in the same congestion as the repair stage's slow tail.
 
 The two antenna nets left in route-l2, from its final database:
@@ -375,3 +375,38 @@ The two antenna nets left in route-l2, from its final database:
   of met3 at the driver's end; its four diodes stand 98 um below the
   pin's lower edge, where the legalization put them. The lift does not
   move met3.
+
+The electrical stage (run elec-l3)
+----------------------------------
+
+The trial's edits are now a flow stage between the repair and antenna
+stages (``flow/vma/electrical.tcl``, ``make build/vma/6_electrical.odb``):
+the repaired route is extracted in a session of its own at ss and ff, each
+net over a slew or capacitance limit at ss gets the trial's buffers (hook,
+clock and port nets are left and listed), the new cells are legalized with
+every other cell locked (the stage stops if one moves), and the changed
+nets are planned and routed as in the repair stage. The antenna stage now
+reads the stage's database, and its first round plans round the macros the
+nets that the stage's router left in violation.
+
+Run elec-l3 is ``make build/vma/6_electrical.odb THREADS=12`` with the
+stage as committed beside this record, on route-l's repaired database
+(2,370 s):
+
+- 191 rows over a limit at ss on 25 nets, no port; 78 buffers on the 25
+  nets; guides round the macros for 19 nets; the incremental global route
+  finished with congestion;
+- the route went 2,575, 722, 644, 347, 322, 296, 237, 167, 105, 68, 67,
+  67, 15, 15, 9, 9, 8, 8, 8 and then 5 violations for its last eleven
+  iterations, and ended at its limit of 30 with 5 violations on 7 nets
+  (``cluster_net_19``, store-data nets of banks 0 and 4, ``net26924``,
+  ``net27022``, ``net27029``); 7.657 m, 792,487 vias;
+- measured beside the flow (``flow/vma/extract.tcl`` at ss and ff, then
+  ``scripts/electrical_trial.tcl``): 0 slew and capacitance rows at ss,
+  func setup -1.841 ns at ss, hold +0.095 ns; the router's antenna check
+  finds 2,614 pins on 1,979 nets, against 2,617 on 1,977 on the repaired
+  database, which the antenna stage's first round takes up.
+
+The antenna stage and a sign-off on this database have not run: the next
+run is ``make signoff`` from here, whose antenna stage starts on the
+stage's database and replans its 7 nets in its first round.

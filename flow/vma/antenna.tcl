@@ -1,4 +1,4 @@
-# Antenna stage: diodes on the routed repair (6_repair_route), in a session of its own.
+# Antenna stage: diodes on the routed electrical stage (6_electrical), in a session of its own.
 #
 # Each round reads the routed wires' antenna check, puts one diode beside every gate pin over
 # the rule, legalizes the diodes with every other cell locked, takes the wires of the nets
@@ -18,7 +18,7 @@ source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/vma/setup.tcl
 source $::env(FLOW_DIR)/vma/wires.tcl
 
-set in_db [expr {[info exists ::env(ANTENNA_IN)] ? $::env(ANTENNA_IN) : "$build_dir/6_repair_route.odb"}]
+set in_db [expr {[info exists ::env(ANTENNA_IN)] ? $::env(ANTENNA_IN) : "$build_dir/6_electrical.odb"}]
 set out_db [expr {[info exists ::env(ANTENNA_OUT)] ? $::env(ANTENNA_OUT) : "$build_dir/6_final.odb"}]
 set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 4}]
 set report_prefix $reports_dir/antenna
@@ -148,19 +148,22 @@ puts "antenna round $round: [llength $pins] pins on [llength $nets] nets over th
 # In run route-l the first round's route left a short between two store-data nets of bank 4
 # and a spacing miss of a third, all on met1 where their guides ran along the top edge of
 # bank 1's macro, 1 um from its obstruction; the second to fourth rounds' routers kept them
-# for 30 iterations each.
-set left {}
+# for 30 iterations each. The first round reads the report of the route that made the stage's
+# input (the electrical stage's, which ended run elec-l3 with 5 violations after 30 iterations).
 if {$round > 1} {
     set drc ${report_prefix}_drc_[expr {$round - 1}].rpt
-    if {![file exists $drc]} { error "no router report $drc of the previous round" }
-    set f [open $drc]
-    set text [read $f]
-    close $f
-    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-        if {$name ni $left} { lappend left $name }
-    }
+} else {
+    set drc [expr {[info exists ::env(ANTENNA_IN_DRC)] ? $::env(ANTENNA_IN_DRC) : "$reports_dir/electrical_drc.rpt"}]
 }
-puts "antenna round $round: [llength $left] nets left in violation by the previous round's router"
+if {![file exists $drc]} { error "no router report $drc of the previous route" }
+set f [open $drc]
+set text [read $f]
+close $f
+set left {}
+foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni $left} { lappend left $name }
+}
+puts "antenna round $round: [llength $left] nets left in violation by the previous route ($drc)"
 if {(![llength $pins] && ![llength $left]) || $round > $rounds} exit
 
 # one diode at each pin, placed on the pin, then legalized with every other cell locked

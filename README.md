@@ -131,7 +131,7 @@ a link to a cache folder; every result is rebuilt from committed files.
 |---|---|
 | `make ci` | the test command: the testbench with coverage and mutants, the macro pin check, the four-state simulation, the reset-path check, the flow through detailed placement with the floorplan and scan checks, the scan shift simulation and `signoff run --early` on the placed database |
 | `make function` | `signoff run signoff/vma.toml --only lock,design,bench,coverage,mutants` |
-| `make place`, `make cts`, `make route` | the flow to each stage, one database per stage under `build/vma/` |
+| `make place`, `make cts`, `make route` | the flow to each stage, one database per stage under `build/vma/` (after the route: the repair, electrical and antenna stages) |
 | `make views` | GDS, netlist, abstract LEF, one SPEF and one Liberty view per corner and the standalone SDC of each mode under `build/vma/handoff/` (DEF in `build/vma/`), each view read back by the tool that consumes it |
 | `make signoff` | every stage from the sources, then `signoff run` and all own checks on the routed database |
 | `make check-floorplan`, `make check-reserve`, `make check-macro-inputs` | the own checks, one at a time |
@@ -182,8 +182,12 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   repair. A trial on route-l2's final database (elec-l2,
   `scripts/electrical_trial.tcl`) put 81 buffers on load clusters of the
   27 nets over a limit and left 0 rows at ss for 4 ps of setup, but its
-  trunks brought 6 new antenna nets, so it must become a stage before the
-  antenna stage; it is not in the flow yet. The
+  trunks brought 6 new antenna nets, so it is now a stage before the
+  antenna stage (`flow/vma/electrical.tcl`). On route-l's repaired
+  database that stage put 78 buffers on 25 nets and left 0 rows at ss and
+  -1.841 ns of setup on its extracted wires, with 5 router violations at
+  its 30th iteration (run elec-l3); its antenna stage and a sign-off have
+  not run. The
   stage's detailed route took 29 iterations, the last sixteen on one busy
   thread, so its changed nets must stay inside their congestion or be
   routed in windows.
