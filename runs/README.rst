@@ -255,7 +255,7 @@ iterations of a rerun with ``ROUTE_END_ITERATION=1`` (eco-l2a). In
 ``eco_trial.rst``.
 
 (47) ``make build/vma/6_electrical.odb THREADS=12``, the electrical stage
-of the commit that adds it, on route-l's repaired database; timing (ss,
+of ``a4a1e8d``, on route-l's repaired database; timing (ss,
 hold over ss and ff) from its extracted wires beside the flow, with 0 slew
 and capacitance rows at ss (191 before); DRC is the router's count after
 its 30 iterations. No antenna stage or sign-off yet. In ``route_tenth.rst``.

@@ -390,7 +390,7 @@ reads the stage's database, and its first round plans round the macros the
 nets that the stage's router left in violation.
 
 Run elec-l3 is ``make build/vma/6_electrical.odb THREADS=12`` with the
-stage as committed beside this record, on route-l's repaired database
+stage as committed in ``a4a1e8d``, on route-l's repaired database
 (2,370 s):
 
 - 191 rows over a limit at ss on 25 nets, no port; 78 buffers on the 25

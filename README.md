@@ -186,8 +186,8 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   antenna stage (`flow/vma/electrical.tcl`). On route-l's repaired
   database that stage put 78 buffers on 25 nets and left 0 rows at ss and
   -1.841 ns of setup on its extracted wires, with 5 router violations at
-  its 30th iteration (run elec-l3); its antenna stage and a sign-off have
-  not run. The
+  its 30th iteration (run elec-l3, `a4a1e8d`); its antenna stage and a
+  sign-off have not run. The
   stage's detailed route took 29 iterations, the last sixteen on one busy
   thread, so its changed nets must stay inside their congestion or be
   routed in windows.
