@@ -71,10 +71,19 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring crossing
-# the four-phase handshake holds each bundle stable until the synchronized request or
-# acknowledge is seen two destination cycles later, so one core period bounds every path
+# core to ring: the ring side loads the response bundle one ring_clk edge after the edge at
+# which its synchronized acknowledge rises, at least two ring periods after the synchronizer's
+# first stage sampled the acknowledge, so one core period bounds every path with room for
+# both clocks' skew
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# ring to core: the ring side raises the request and loads the request bundle at one ring_clk
+# edge, and the core side's held copy of the bundle is used from the clk edge at which the
+# synchronized request rises, one core period after the synchronizer's first stage sampled
+# the request; half that period bounds the bundle and the request, and leaves the other half
+# for the held copy's setup time, the clk skew from the held copy to the first stage and the
+# ring_clk skew from the request register to the bundle registers, which
+# scripts/check_clock_tree.tcl checks on the routed database
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the synchronizers resolve the crossing, so the two clocks have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
