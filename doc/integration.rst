@@ -5,7 +5,7 @@ Goslarite-VMA is placed once on the chip, between the vector unit's address
 generator on its west edge and the vector register file on its east edge.
 Its register ring node sits on the chip's register ring at its south edge,
 and the time-base tick, status and scan enter and leave at its north edge.
-Ports and registers are specified in doc/interface.rst. This note lists what
+Ports and registers are specified in the Goslarite-VMA interface. This note lists what
 the chip must provide, what it can rely on, and the views it receives.
 
 Outline and pins
@@ -44,11 +44,13 @@ port            ``func``          ``shift``         relation
 ``ring_clk``    40 ns (25 MHz)    50 ns (20 MHz)    asynchronous to ``clk``, enters at the south end
 ==============  ================  ================  ==============================================
 
-The two clocks need no phase or frequency relation. Every path between
-them passes the ring crossing's handshake and synchronizers inside the
-block. The block's own timing assumes 0.375 ns of setup and 0.05 ns of
-hold uncertainty on both clocks, which must cover the jitter of the chip's
-clock sources.
+The two clocks need no phase relation. The ``ring_clk`` period must be at
+most four ``clk`` periods (50 ns with ``clk`` at 12.5 ns), so that the core
+side's eight-cycle wait after a core reset outlasts the ring side's capture
+of an earlier response. Every path between them passes the ring
+crossing's handshake and synchronizers inside the block. The block's own
+timing assumes 0.375 ns of setup and 0.05 ns of hold uncertainty on both
+clocks, which must cover the jitter of the chip's clock sources.
 
 Every input is sampled and every output driven by a register on its
 edge's clock. The budgets below are the external input and output delays,
@@ -86,8 +88,8 @@ low, and the reset ends at the second rising edge that samples it high.
 ``clk`` must therefore run while ``rst_n`` is low, at power-up too, and
 ``rst_n`` must stay low for at least three ``clk`` cycles (37.5 ns in
 ``func``). The first cycle after the reset is slot 0 and has
-``west_req_ready`` high. The exact cycles are in doc/interface.rst,
-section Resets.
+``west_req_ready`` high. The exact cycles are in the Goslarite-VMA
+interface, section Resets.
 
 ``ring_rst_n`` acts at once and is released through its synchronizer on
 ``ring_clk``, which must run for the release. The ring master and every
@@ -113,8 +115,9 @@ skipped are sent with all four strobes zero.
 
 ``west_req_ready`` is low only during a core reset and the cycles of its
 release. After the reset, ``QUEUE_ROWS`` pulses per hart arrive on
-``west_credit`` in consecutive cycles, and rows can follow as their credits
-come in.
+``west_credit`` in consecutive cycles, starting in the first cycle with
+``west_req_ready`` high. A hart's first row may be sent in that cycle,
+against the credit pulse of that cycle.
 
 A row sent without a credit that finds its hart's queue full is discarded,
 returns no credit and sets ``north_error``. To reach the block's full rate
@@ -254,7 +257,7 @@ Revisions
 
 The base and ECO revisions have the same outline, pins, supply straps,
 clock tree, timing budgets and reset behaviour. They differ only where
-the late change acts (doc/specification.rst, section ECO revision):
+the late change acts (Goslarite-VMA specification, section ECO revision):
 
 ================================  ========================================  ========================================================
 item                              base                                      ECO

@@ -88,16 +88,16 @@ port                 dir  width  function
 South edge
 ~~~~~~~~~~
 
-========================  ===  =====  =================================================
+========================  ===  =====  ================================================================================
 port                      dir  width  function
-========================  ===  =====  =================================================
-``ring_clk``              in   1      ring clock, 25 MHz, asynchronous to ``clk``
+========================  ===  =====  ================================================================================
+``ring_clk``              in   1      ring clock, 25 MHz, asynchronous to ``clk``, period at most four ``clk`` periods
 ``ring_rst_n``            in   1      ring reset, active low, asynchronous assertion
 ``south_ring_in_valid``   in   1      a ring word arrives
 ``south_ring_in_data``    in   32     the ring word
 ``south_ring_out_valid``  out  1      a ring word leaves
 ``south_ring_out_data``   out  32     the ring word
-========================  ===  =====  =================================================
+========================  ===  =====  ================================================================================
 
 Rows, credits and retirement
 ----------------------------
@@ -124,8 +124,9 @@ in consecutive cycles.
 A row whose hart has no free row slot in cycle 1 is a row without credit. It
 is discarded, returns no credit, and sets the sticky error bit, so that
 ``north_error`` is high from cycle 2 until the bit is cleared through the
-ring. The block can only detect such a row when the queue is full, because
-credits still on their way back are free slots already.
+ring. A clear applied in the row's cycle 1 leaves the bit set. The block can
+only detect such a row when the queue is full, because credits still on
+their way back are free slots already.
 
 Ordering and grants
 -------------------
@@ -162,8 +163,8 @@ budget in every slot 0. Budgets from 33 to 63 are kept as written and act as
 5. A safety owner that receives at least one grant in the cycle has its
    counter reduced by one at the end of the cycle.
 6. The round-robin order of the best-effort harts swaps at the end of every
-   cycle in which the first of them received a grant. After a core reset
-   hart 2 is first.
+   cycle in which the first of them in the round-robin order received a
+   grant. After a core reset hart 2 is first.
 
 A granted element stops being pending at the end of its grant cycle. A store
 granted in cycle ``g`` writes its bank at the end of cycle ``g + 1``. A load
@@ -177,8 +178,8 @@ Frame and tick
 
 The slot counter counts 0 to 31 and wraps. A rising edge of ``north_tick``
 (high in cycle ``k`` and low in cycle ``k - 1``) makes cycle ``k + 2`` slot
-0. The first cycle after a core reset ends is slot 0. Cycles in reset count
-as tick low.
+0. The first cycle after a core reset ends is slot 0. Cycles ``a + 2``
+through ``b + 2`` of a core reset count as tick low.
 
 Where requests meet
 -------------------
@@ -271,8 +272,10 @@ every other request for the block is answered ``busy``. The ring master must
 therefore leave empty cycles on the ring.
 
 The core side is seen in reset from about two ``ring_clk`` cycles after its
-reset takes effect until about two cycles after it ends, because its state
-passes a synchronizer. A transfer is outstanding from its request until its
+reset takes effect until about two ``ring_clk`` cycles after it acts on
+requests again (section Crossing): eight core cycles after the reset ends
+or, when a request is still high then, once it has answered that request
+and seen it low. A transfer is outstanding from its request until its
 response has left on the ring. A response carries the request's node and
 address fields, and the data field of a write request. A read refused with
 ``busy`` or ``core reset`` returns data 0. A write to a read-only or unlisted
@@ -302,8 +305,9 @@ seen the request low after those eight cycles.
 Registers
 ~~~~~~~~~
 
-Addresses not listed read as zero and ignore writes. Reset values are those
-after a core reset.
+Addresses not listed read as zero and ignore writes. A read of ``COMMIT``,
+and every bit outside a register's fields, returns zero. Reset values are
+those after a core reset.
 
 =============  =================  ======  ===========  ==============================================
 address        name               access  reset        function
@@ -406,9 +410,9 @@ cycle with ``west_req_ready`` high, and is slot 0. In it the block accepts a
 row, and ``west_credit`` starts to return ``QUEUE_ROWS`` credits per hart,
 one per cycle, so that ``west_credit`` is ``4'b1111`` in the first
 ``QUEUE_ROWS`` cycles. The address generator clears its credit counts while
-``west_req_ready`` is low, and sends a hart's first row no earlier than the
-cycle after that hart's first credit pulse. All east outputs stay zero until
-the first load of the new traffic arrives.
+``west_req_ready`` is low, and may send a hart's first row from cycle
+``b + 3``, against the credit pulse of that cycle. All east outputs stay
+zero until the first load of the new traffic arrives.
 
 Ring reset
 ~~~~~~~~~~

@@ -424,11 +424,24 @@ core            ``clk``       12.5 ns (80 MHz)            50 ns (20 MHz)
 ring            ``ring_clk``  40 ns (25 MHz)              50 ns (20 MHz)
 ==============  ============  ==========================  ==============================
 
-The two clocks are asynchronous. Setup uncertainty is 0.375 ns and hold
-uncertainty 0.05 ns on both. The ring crossing's bundle and synchronizer
-paths are bounded with ``set_max_delay -ignore_clock_latency`` of 12.5 ns
-and have no hold check, because every bundle is held stable from before its
-request is raised until after its acknowledge is seen.
+The two clocks are asynchronous, and the ``ring_clk`` period must be at
+most four ``clk`` periods (Model checking, Decisions, 9). Setup uncertainty
+is 0.375 ns and hold uncertainty 0.05 ns on both. The ring crossing's bundle and synchronizer
+paths are bounded with ``set_max_delay -ignore_clock_latency`` and have no
+hold check. The ring side loads the request bundle at the ``ring_clk`` edge
+that raises its request and holds it while the request is high. The core
+side copies the bundle at every ``clk`` edge while its acknowledge is low and
+uses the copy taken at the edge at which the synchronized request rises, one
+core period after the synchronizer's first stage sampled the request. The
+ring-to-core paths are therefore bounded by 6.25 ns, half a core period. The
+other half must hold the copy's setup time, the ``clk`` skew from the copy to
+the first stage and the ``ring_clk`` skew from the request register to the
+bundle registers, and ``scripts/check_clock_tree.tcl`` checks this on the
+routed database with its extracted wires. The core side loads the response
+bundle with its acknowledge and holds it while the acknowledge is high. The
+ring side loads it one ``ring_clk`` edge after the synchronized acknowledge
+rises, two ring periods after the first stage sampled it, so the 12.5 ns
+bound of the core-to-ring paths leaves ample room.
 
 ==============  ======  ======================================================================
 reset           domain  a reset of this domain alone
@@ -1180,9 +1193,9 @@ models use these rules, and the specification should state them.
    synchronizer. The sentence "a transfer that the core side has already
    applied stays applied" should cover this case.
 9. The crossing relies on the ring reset holding the ring node for at least
-   one ring clock edge and on three or four core edges per ring edge. A ring
-   reset released without any ring edge lets the ring side see an
-   acknowledge without a request.
+   one ring clock edge and on a ``ring_clk`` period of at most four ``clk``
+   periods. A ring reset released without any ring edge lets the ring side
+   see an acknowledge without a request.
 10. Every pending element is granted once requests stop only if every safety
     hart with pending rows owns a valid slot and has a nonzero budget. With a
     budget of 0 its rows never retire and its credits never return.
