@@ -27,7 +27,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 export RTL_FILES := $(RTL)
 
-.PHONY: all synth floorplan pdn place cts groute route repair final gds views check-floorplan check-macro-inputs check-reserve pin-check four-state scan-shift model bench function early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route repair final gds views check-floorplan check-macro-inputs check-reserve pin-check four-state scan-shift model bench bench-eco function early ci signoff clean FORCE
 
 all: views
 
@@ -164,6 +164,10 @@ bench:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the late change's bench on its patched RTL and testbench
+bench-eco: eco-rtl
+	$(SIGNOFF) -D revision=eco --only lock,design,bench --out build/signoff/bench-eco
+
 # the late change's 2.5 ns reserve through the load-commit nets
 check-reserve: $(BUILD)/4_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_reserve.tcl 2>&1 | tee $(BUILD)/reports/reserve.txt
@@ -185,10 +189,11 @@ scan-shift: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
 
-ci: function pin-check four-state check-macro-inputs check-floorplan scan-shift early
+ci: function bench-eco pin-check four-state check-macro-inputs check-floorplan scan-shift early
 
-# every level from its sources to GDS and the hand-off views, then the sign-off command and
-# the project's own checks on the routed database; every check runs, and any failure fails
+# every level from its sources to GDS and the hand-off views, the project's own checks on the
+# routed database and the sign-off command, then the late change on that database and its
+# sign-off; every check runs, and any failure fails
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_SPEF := $(HANDOFF)/vma_ss_100C_1v60.spef
 signoff: views
@@ -197,10 +202,14 @@ signoff: views
 	CHECK_DB=$(FINAL_DB) UTIL_MIN=0.44 UTIL_MAX=0.46 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/checks/floorplan.txt || status=1; \
 	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/check_reserve.tcl 2>&1 | tee build/checks/reserve.txt || status=1; \
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_macro_inputs.tcl 2>&1 | tee build/checks/macro_inputs.txt || status=1; \
-	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee build/checks/clock_tree.txt || status=1; \
+	for corner in $(CORNERS); do \
+	  CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_SPEF=$(HANDOFF)/vma_$$corner.spef $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee build/checks/clock_tree_$$corner.txt || status=1; \
+	done; \
 	NETLIST=$(BUILD)/handoff/vma.v bash scripts/four_state/run.sh 2>&1 | tee build/checks/four_state.txt || status=1; \
 	NETLIST=$(BUILD)/handoff/vma.v CHAINS=$(BUILD)/reports/scan_chains.txt bash scripts/scan_shift/run.sh 2>&1 | tee build/checks/scan_shift.txt || status=1; \
 	$(SIGNOFF) $(RECORD) --out build/signoff/full || status=1; \
+	$(MAKE) eco THREADS=$(THREADS) || status=1; \
+	$(SIGNOFF) -D revision=eco $(RECORD) --out build/signoff/full-eco || status=1; \
 	exit $$status
 
 clean:

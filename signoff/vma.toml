@@ -38,12 +38,12 @@ reason = "the ring crossing's request and acknowledge levels and the core's out-
 [[crossing]]
 scheme = "qualified"
 from = ["ring.bundle_write", "ring.bundle_address", "ring.bundle_data"]
-reason = "the ring side holds the request bundle stable while its request is high, and the core side loads it only once the synchronized request is seen"
+reason = "the ring side loads the request bundle at the ring_clk edge that raises its request and holds it while the request is high; the core side uses its held copy from the clk edge at which the synchronized request rises, one core period after the first stage sampled the request, so the bundle paths are bounded by half a core period (6.25 ns) and scripts/check_clock_tree.tcl checks that the held copy's setup time and the clock skews between the registers fit in the other half"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ring.response_data", "ring.response_core_reset"]
-reason = "the core side holds the response bundle stable while its acknowledge is high, and the ring side loads it only once the synchronized acknowledge is seen"
+reason = "the core side loads the response bundle at the clk edge that raises its acknowledge and holds it while the acknowledge is high; the ring side loads it at the ring_clk edge after the one at which the synchronized acknowledge rises, two ring periods after the first stage sampled the acknowledge, which the 12.5 ns bound of the paths leaves far inside"
 
 [[crossing]]
 scheme = "reset"
