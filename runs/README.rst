@@ -41,6 +41,7 @@ route-l2    (41)      sign-off (43)   -1.880     -621      +0.089   1,986       
 elec-l2     (45)      trial (45)      -1.884     n/a       +0.088   n/a          0          n/a
 eco-l2      66aa92a   eco route (46)  n/a        n/a       n/a      (46)         8,546      n/a
 elec-l3     (47)      stage (47)      -1.841     n/a       +0.095   n/a          5          n/a
+route-m     c82617a   route (48)      -2.382     -1,045    +0.102   1,986        0          n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -260,6 +261,12 @@ hold over ss and ff) from its extracted wires beside the flow, with 0 slew
 and capacitance rows at ss (191 before); DRC is the router's count after
 its 30 iterations. No antenna stage or sign-off yet. In ``route_tenth.rst``.
 
+(48) ``make signoff THREADS=12`` on an empty build folder, with the
+ring-to-core bound of 6.25 ns. Timing and overflow are the global route's
+after its repair, DRC the route stage's router count; each equals
+route-l's. The repair stage was running when this row was written. In
+``route_eleventh.rst``.
+
 Records
 -------
 
@@ -297,6 +304,9 @@ Records
   route-k's databases, repeaters on long wires, lifted antenna runs, run
   route-l, the moved diodes found in route-l1, and route-l2's sign-off;
   excerpts of route-l2's reports in ``route_tenth/``.
+* ``route_eleventh.rst``: the request bundle's 6.25 ns bound and its
+  check, the port registers against 0.25 ns, and run route-m's route
+  stage; check outputs in ``route_eleventh/``.
 * ``clock_tree_trials.rst``: trials of the clk tree's construction on
   route-i's placement, and the construction chosen for the next run.
 * ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and

@@ -15,7 +15,9 @@ The block's latest final database is run route-l2 (flow of `70a5b80`;
 `runs/route_tenth.rst`), and the sign-off command and the project's own
 checks have run on it. It is **not signed off**: the verdict is SIGNOFF
 OPEN. Routing, the DRC deck and LVS are clean, hold passes at every corner
-in both modes, the port skew and IR drop pass, and 24 checks pass in all.
+in both modes, IR drop passes, and 24 checks pass in all. The port
+registers lie up to 0.411 ns from the mean clock arrival, inside the
+sign-off command's 0.5 ns bar but not the specification's 0.25 ns.
 Open are setup (-1.880 ns at ss, in the grant loop), the clock tree
 (4.880 ns insertion and 1.300 ns skew at ss, 10 clock pins over 150 ps at
 tt), electrical limits (193 slew pins at ss, worst 1.912 ns against
@@ -50,16 +52,23 @@ stamps). Route-l2 is `make signoff THREADS=12 RECORD=--record
 ANTENNA_FIRST_ROUND=2` at `70a5b80` on route-l's route and repair
 databases, its antenna stage resumed from route-l's first round
 (`runs/route_tenth.rst`). Route-i1 is the previous sign-off (the flow of
-`832fea7`, `runs/route_ninth.rst`). Bench, coverage and mutant figures
+`832fea7`, `runs/route_ninth.rst`). Route-m is `make signoff THREADS=12`
+at `c82617a` (the ring-to-core bound of 6.25 ns) on an empty build folder.
+Its clock tree, global route and route stage repeat route-l's figures
+exactly, and the clock-tree check of `6ffb395` ran on its route-stage
+database with the wires extracted at each corner
+(`runs/route_eleventh.rst`). Its repair, electrical and antenna stages and
+its sign-off have not finished, so no sign-off has run with the 6.25 ns
+bound or the narrowed pending rows. Bench, coverage and mutant figures
 come from the sign-off run of route-l2.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires: func -1.880 ns WNS, TNS -621 ns (737 of 18,449 endpoints), +3.402 ns at tt, +4.112 ns at ff (route-i1: -5.911 ns); global route after its repair -2.382 ns | route-l2, route-l |
 | hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: +0.347 ns at ss, +0.159 ns at tt, +0.089 ns at ff (met) | route-l2 |
-| ring clock | 40 ns, asynchronous | crossing bounded at 12.5 ns, met; sign-off crossings check passes | route-l2 |
+| ring clock | 40 ns, asynchronous; the request bundle is used one core period after the first synchronizer stage samples its request | ring-to-core paths bounded at 6.25 ns (half a core period, from `c82617a`) and core-to-ring at 12.5 ns; `scripts/check_clock_tree.tcl` holds the bundle paths' slack, the clk uncertainty and both clock skews to one core period: on route-m's routed wires (route stage, extracted) the worst of the 17 bundle paths has 4.577 ns of the bound left and a margin of 9.949 ns at ss (11.401 ns at ff, 10.995 ns at tt); route-l2 (12.5 ns bound): crossings check passes | route-m, route-l2 |
 | port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-l2 |
-| clock tree | 2.5 ns insertion, 0.25 ns skew (specification); port registers within 0.5 ns of the mean, clock pin slew 150 ps at tt | clk insertion 4.880 ns, skew 1.300 ns at ss (missed; route-i1: 6.076, 2.341 ns); port skew 0.411 ns (met); 10 of 8,110 clock pins over 150 ps at tt (378.42 ps at `_109329_/CLK`); ring_clk 0.840 ns, 0.104 ns (met) | route-l2 |
+| clock tree | 2.5 ns insertion, 0.25 ns skew; port registers of each edge within 0.25 ns of the mean arrival (specification); clock pin slew 150 ps at tt | clk insertion 4.880 ns, skew 1.300 ns at ss (missed; route-i1: 6.076, 2.341 ns); port registers up to 0.411 ns from the mean (the sign-off command's port skew, which passes its own 0.5 ns bar; missed against 0.25 ns); on route-m's routed wires (route stage, extracted) the own check reads 0.255 ns (west), 0.186 ns (east) and 0.423 ns (north) for clk and 0.008 ns for ring_clk at ss (missed), and at most 0.118 ns at ff and 0.212 ns at tt (met); 10 of 8,110 clock pins over 150 ps at tt (378.42 ps at `_109329_/CLK`); ring_clk 0.840 ns, 0.104 ns (met) | route-l2, route-m |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
@@ -129,11 +138,11 @@ a link to a cache folder; every result is rebuilt from committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the testbench with coverage and mutants, the macro pin check, the four-state simulation, the reset-path check, the flow through detailed placement with the floorplan and scan checks, the scan shift simulation and `signoff run --early` on the placed database |
+| `make ci` | the test command: the testbench with coverage and mutants, the late change's testbench (`make bench-eco`), the macro pin check, the four-state simulation, the reset-path check, the flow through detailed placement with the floorplan and scan checks, the scan shift simulation and `signoff run --early` on the placed database |
 | `make function` | `signoff run signoff/vma.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make route` | the flow to each stage, one database per stage under `build/vma/` (after the route: the repair, electrical and antenna stages) |
 | `make views` | GDS, netlist, abstract LEF, one SPEF and one Liberty view per corner and the standalone SDC of each mode under `build/vma/handoff/` (DEF in `build/vma/`), each view read back by the tool that consumes it |
-| `make signoff` | every stage from the sources, then `signoff run` and all own checks on the routed database |
+| `make signoff` | every stage from the sources, all own checks on the routed database (the clock-tree check at each corner) and `signoff run`, then `make eco` on that database and `signoff run -D revision=eco` |
 | `make check-floorplan`, `make check-reserve`, `make check-macro-inputs` | the own checks, one at a time |
 | `make model` | both Murphi models (outside CI, about four minutes) |
 | `make eco-rtl`, `make eco-synth` | the late change's patches (`eco/`) applied to copies of `rtl/` and `tb/` under `build/vma-eco/`, and their synthesis |
@@ -143,7 +152,11 @@ The test command is `make ci`, which `.ci/run` calls.
 
 ## Open items
 
-Each open item that a check measures stands in `signoff/pending` with its figure.
+Each open item that a check measures stands in `signoff/pending` with its figure,
+under the revision (`vma-base`, `vma-eco`) and the item that the sign-off
+report names, so that any other failure reads SIGNOFF FAIL. The rows of
+the base are route-l2's. The late change has had no sign-off run, and its
+rows are the misses that run eco-l2 and route-l2 lead to.
 
 - The design does not route on the set outline (45%). Three attempts were
   made: floorplan and routing resources (`runs/outline_trials.rst`) and a
@@ -208,6 +221,17 @@ Each open item that a check measures stands in `signoff/pending` with its figure
   and met2 shorts within about 220 x 265 um of the arbiter, and the
   changed nets' wire grew by 0.25 m). The base must leave routing room
   there; there is no late-change layout yet.
+- The port registers miss the specification's 0.25 ns spread round the
+  mean clock arrival at ss: 0.423 ns on the north edge (`_109394_`) and
+  0.255 ns on the west edge on route-m's routed wires, while tt and ff pass.
+  The sign-off command judges port skew at its own 0.5 ns bar, which route-l2
+  passed with 0.411 ns, so the specification's figure is held by
+  `scripts/check_clock_tree.tcl` and listed under `check_clock_tree`.
+- No sign-off has run since the ring-to-core bound became 6.25 ns, the
+  pending rows were narrowed and `make signoff` took in the late change.
+  Run route-m rebuilds the flow from an empty build folder, which takes
+  longer than eight hours with the repair stage's three-hour route, and
+  had reached its repair stage.
 - The clock tree misses 2.5 ns insertion and 0.25 ns skew (4.880 ns and
   1.300 ns in route-l2, 6.076 ns and 2.341 ns in route-i1) and 150 ps
   clock slew on 10 pins (1,170 in route-i1; design review row 22). Trials
