@@ -13,8 +13,10 @@ route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``),
 rows 30 and 31 from those of run route-h3, row 32 from those of runs
 route-i and route-i1 (``runs/route_ninth.rst``), row 33 from the
 antenna trial of ``runs/route_tenth.rst``, row 34 from runs route-l1 and
-route-l2 there, and row 35 from run eco-l2 (``runs/eco_trial.rst``). Rows
-21, 22, 25, 29, 31, 33 and 35 are open, and row 32 for setup. Bench runs
+route-l2 there, row 35 from run eco-l2 (``runs/eco_trial.rst``), and rows
+36 and 37 from a review of the constraints against the RTL and the
+specification (``runs/route_eleventh.rst``). Rows
+21, 22, 25, 29, 31, 33, 35 and 37 are open, and row 32 for setup. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -477,3 +479,33 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        select the loop's rows before the grant (row 17's reserve);
        ``runs/eco_trial.rst``.
      - ``make eco``; run eco-l2
+   * - 36
+     - The request bundle's crossing bound left out the clock skew and the
+       setup time. The core side uses its held copy of the bundle from the
+       ``clk`` edge at which the synchronized request rises, one core
+       period after the first stage sampled the request, while every
+       ring-to-core path was bounded by 12.5 ns with
+       ``-ignore_clock_latency``. A bundle path near that bound, with the
+       held copy clocked 1.3 ns before the first stage (route-l2's ``clk``
+       skew), would load the bundle while it changes, and a ring write
+       could land on a wrong register and still be answered ``done``. No
+       routed path came near the bound.
+     - serious
+     - Fixed in ``c82617a`` and ``6ffb395``: the ring-to-core paths are
+       bounded by 6.25 ns, and the clock-tree check holds each bundle
+       path's slack, the ``clk`` uncertainty and both skews to one core
+       period at every corner. On route-m's routed wires the margin is
+       9.949 ns at ss.
+     - ``scripts/check_clock_tree.tcl`` (fails on
+       ``tests/cases/slow_bundle_path.tcl``); sign-off ``slack``
+   * - 37
+     - The port registers' clock spread was reported against the sign-off
+       command's 0.5 ns, while the specification derives the port budgets
+       from 0.25 ns round the mean. On route-m's routed wires the north
+       edge's registers lie up to 0.423 ns and the west edge's 0.255 ns
+       from the mean at ss.
+     - moderate
+     - Open. The clock-tree check now holds every edge to 0.25 ns at each
+       corner, and the miss is listed. The outlying port registers need
+       leaves whose arrival is near the mean.
+     - ``scripts/check_clock_tree.tcl``
