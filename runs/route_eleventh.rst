@@ -75,7 +75,13 @@ work tree of its own. Stage times: synthesis 104 s, floorplan 4 s, grid
 global route after its repair (-2.382 ns, TNS -1,044.878 ns; hold
 +0.102 ns) and the route stage (0 violations, 7.771 m, 764,196 vias) give
 route-l's figures exactly, so the 6.25 ns bound changed nothing up to the
-route. The repair stage was running when this record was written.
+route. The repair stage found route-l's 390 long wires and put in the
+same 418 buffers on 597 nets and 31 hold buffers, and its detailed route
+went 77,091, 17,656, 13,284, 7,216, 4,904, 3,587, 2,707, 2,088, 1,791,
+1,611 and 1,180 violations in its first eleven iterations, route-l's
+sequence, the eleventh taking 10 min 28 s. At that rate the stage ends
+about three and a half hours later, as in route-l, so the run was left
+unfinished.
 
 The route-stage database, with wires extracted at each corner by
 ``flow/vma/extract.tcl`` and the check of ``6ffb395``
