@@ -59,7 +59,7 @@ $(eval $(call stamp,cts,$(LIB) flow/vma/cts.tcl $(SDC),clock tree|placement and 
 $(eval $(call stamp,groute,$(LIB) flow/vma/groute.tcl,placement and routing|routing))
 $(eval $(call stamp,droute,$(LIB) flow/vma/droute.tcl flow/vma/wires.tcl,placement and routing|routing))
 $(eval $(call stamp,repair,$(LIB) flow/vma/repair.tcl flow/vma/wires.tcl flow/vma/route_session.tcl flow/vma/extract.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
-$(eval $(call stamp,electrical,$(LIB) flow/vma/electrical.tcl flow/vma/wires.tcl flow/vma/route_session.tcl flow/vma/extract.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
+$(eval $(call stamp,electrical,$(LIB) flow/vma/electrical.tcl flow/vma/clock_balance.tcl flow/vma/wires.tcl flow/vma/route_session.tcl flow/vma/extract.tcl $(SDC),placement and routing|routing|clock tree|hand-off))
 $(eval $(call stamp,antenna,$(LIB) flow/vma/antenna.tcl flow/vma/wires.tcl flow/vma/route_session.tcl,floorplan|placement and routing|routing))
 $(eval $(call stamp,finish,$(LIB) flow/vma/finish.tcl flow/vma/timing_model.tcl flow/vma/stream.py $(SDC),hand-off))
 

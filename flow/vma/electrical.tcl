@@ -12,11 +12,15 @@
 # put 81 buffers on 27 nets and left no row at ss for 4 ps of setup; its trunks brought 6 new
 # antenna nets, so the stage comes before the antenna stage, which covers its nets.
 #
+# The port registers are then brought within reach of the mean clock arrival
+# (flow/vma/clock_balance.tcl), and hold is repaired for the clock arrivals that this moves.
+#
 # New cells are legalized with every other cell locked, the changed nets are planned by the
 # incremental global route, and the route runs in a session of its own (route_in_own_session).
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/vma/setup.tcl
 source $::env(FLOW_DIR)/vma/wires.tcl
+source $::env(FLOW_DIR)/vma/clock_balance.tcl
 
 set ::clock_tree_built 1
 open_stage 6_repair_route 1 [list $slow_corner $fast_corner]
@@ -42,6 +46,9 @@ foreach corner [list $slow_corner $fast_corner] {
 set hook_nets [get_nets -of_objects [get_pins -of_objects \
     [get_cells -hierarchical {*store_win_buffer *load_candidate_buffer}] -filter "direction == output"]]
 set_dont_touch $hook_nets
+# the cells that the stage found; all others are new and are legalized at the end
+set existing [dict create]
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 
 set report $reports_dir/electrical_before.txt
 report_check_types -max_slew -max_capacitance -violators -scene $slow_corner > $report
@@ -65,10 +72,6 @@ while {[gets $f line] >= 0} {
 }
 close $f
 puts "electrical stage: $rows rows over a limit at $slow_corner, on [llength $nets] nets and the ports $ports"
-if {![llength $nets]} {
-    write_db $build_dir/6_electrical.odb
-    exit
-}
 
 global_route -start_incremental -allow_congestion
 
@@ -137,10 +140,39 @@ foreach net $nets {
 }
 puts "electrical stage: [llength $changed] nets buffered with $count buffers; left: $left"
 
-# legalize the new buffers alone
+# port registers against the mean clock arrival, then hold for the arrivals that moved, as in
+# the repair stage
+lassign [balance_port_registers $slow_corner $reports_dir/clock_balance.txt] balance_cells balance_nets
+lappend changed {*}$balance_nets
+set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]
+report_timing_summary $reports_dir/electrical_balanced_slow.txt $slow_corner
+report_timing_summary $reports_dir/electrical_balanced_fast.txt $fast_corner
+unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
+# The netlist has changed under the estimate, and repair stops on that (EST-0104): the estimate
+# and the extracted wires are read again as at the stage's opening, so that the new nets carry
+# an estimate and every other net its extracted wire. The extracted file still joins the moved
+# pins to their old nets; its reader warns about each (STA-1651) and leaves them out.
+estimate_parasitics -placement
+foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $build_dir/electrical_$corner.spef
+}
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_pin_swap
+set new_cells 0
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} continue
+    incr new_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {$net ni $changed} { lappend changed $net }
+    }
+}
+puts "electrical stage: $new_cells new cells, [llength $changed] nets to route again"
+
+# legalize the new cells alone
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match cluster_buffer_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst [$inst getLocation]
     }
@@ -154,6 +186,10 @@ foreach {inst place} $locked {
 if {$moved} { error "the legalization moved $moved locked cells" }
 check_placement -verbose
 global_connect
+set_case_analysis 0 [get_ports {north_scan_mode north_scan_en}]
+report_timing_summary $reports_dir/electrical_placed_slow.txt $slow_corner
+report_timing_summary $reports_dir/electrical_placed_fast.txt $fast_corner
+unset_case_analysis [get_ports {north_scan_mode north_scan_en}]
 foreach net $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
