@@ -505,7 +505,12 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        edge's registers lie up to 0.423 ns and the west edge's 0.255 ns
        from the mean at ss.
      - moderate
-     - Open. The clock-tree check now holds every edge to 0.25 ns at each
-       corner, and the miss is listed. The outlying port registers need
-       leaves whose arrival is near the mean.
-     - ``scripts/check_clock_tree.tcl``
+     - Open. The clock-tree check holds every edge to 0.25 ns at each
+       corner. The electrical stage moves port registers more than
+       0.15 ns from the mean at ss onto a clock buffer of their own or onto
+       a net nearer the mean (``flow/vma/clock_balance.tcl``). On route-m's
+       electrical-stage database with extracted wires one north register,
+       ``_112408_``, reads 0.258 ns at ss and every other is within
+       0.149 ns; that register was moved to another copy of its clock gate
+       on an estimate that has no wire to the new pin. The miss is listed.
+     - ``scripts/check_clock_tree.tcl``; ``runs/route_twelfth.rst``

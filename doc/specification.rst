@@ -805,8 +805,16 @@ scan behaviour are those of one gate per row slot.
 ``ring_clk`` enters at the south end of the spine and drives only the ring
 node's small tree. Port budgets count from the mean clock arrival at the
 registers. Insertion delay costs them nothing, but the spread of arrivals
-does. The port registers of every edge are therefore on balanced leaves, and
-their arrivals must lie within 0.25 ns (2% of the period) of the mean.
+does. The port registers' arrivals must therefore lie within 0.25 ns (2% of
+the period) of the mean. The free tree alone leaves some port registers'
+leaves outside that window, so once the block is routed the flow measures
+every port register at ss on the extracted wires: the early registers of a
+clock net get a clock buffer of their own on that net, beside them, sized for
+the arrival nearest the mean, and a late register moves to the nearest clock
+net of its own kind (a copy of the same gate, or a leaf of the free tree)
+whose registers arrive nearer the mean. Registers more than 0.15 ns from the
+mean are moved, and hold is repaired after the move
+(``flow/vma/clock_balance.tcl``, in the electrical stage).
 Clock-pin slew must stay at or below 150 ps at the typical corner.
 
 The tree is built to these targets at ss_100C_1v60, checked by

@@ -42,6 +42,8 @@ elec-l2     (45)      trial (45)      -1.884     n/a       +0.088   n/a         
 eco-l2      66aa92a   eco route (46)  n/a        n/a       n/a      (46)         8,546      n/a
 elec-l3     (47)      stage (47)      -1.841     n/a       +0.095   n/a          5          n/a
 route-m     c82617a   route (48)      -2.382     -1,045    +0.102   1,986        0          n/a
+elec-m1     1b58ea0   trial (49)      -1.979     n/a       +0.100   n/a          2          n/a
+route-m     1b58ea0   electrical (50) -1.841     -595.4    +0.101   n/a          2          n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -267,6 +269,23 @@ after its repair, DRC the route stage's router count; each equals
 route-l's. The repair stage was running when this row was written. In
 ``route_eleventh.rst``.
 
+(49) The electrical stage of ``1b58ea0`` (load clusters, then the port
+registers brought to the mean clock arrival and hold repaired) on route-m's
+route-stage database, 3 threads, in a build folder of its own. Timing from
+the stage's own session after its hold repair (ss; hold at ff); DRC is the
+router's count after 30 iterations. Port registers 0.423 ns from the mean
+before, 0.221 ns on its routed and extracted wires. In
+``route_twelfth.rst``.
+
+(50) Route-m continued: its repair stage's route session run again on the
+database the stage wrote for it (12,423 s, 0 violations, route-l's
+sequence), then ``make signoff THREADS=12 RECORD=--record`` at ``1b58ea0``
+from the electrical stage. Timing from the stage's session after
+legalization (ss; hold at ff); DRC is the router's count after 30
+iterations. Port registers 0.258 ns from the mean at ss on its extracted
+wires (one register; 0.423 ns before). The antenna stage was running when
+this row was written. In ``route_twelfth.rst``.
+
 Records
 -------
 
@@ -307,6 +326,9 @@ Records
 * ``route_eleventh.rst``: the request bundle's 6.25 ns bound and its
   check, the port registers against 0.25 ns, and run route-m's route
   stage; check outputs in ``route_eleventh/``.
+* ``route_twelfth.rst``: port registers brought to the mean clock arrival
+  in the electrical stage, trial elec-m1, and run route-m's repair and
+  electrical stages; check outputs and reports in ``route_twelfth/``.
 * ``clock_tree_trials.rst``: trials of the clk tree's construction on
   route-i's placement, and the construction chosen for the next run.
 * ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and

@@ -57,10 +57,16 @@ at `c82617a` (the ring-to-core bound of 6.25 ns) on an empty build folder.
 Its clock tree, global route and route stage repeat route-l's figures
 exactly, and the clock-tree check of `6ffb395` ran on its route-stage
 database with the wires extracted at each corner
-(`runs/route_eleventh.rst`). Its repair, electrical and antenna stages and
-its sign-off have not finished, so no sign-off has run with the 6.25 ns
-bound or the narrowed pending rows. Bench, coverage and mutant figures
-come from the sign-off run of route-l2.
+(`runs/route_eleventh.rst`). Its repair stage's route was finished by
+running the stage's own route session on the database the stage had
+written for it, and `make signoff THREADS=12 RECORD=--record` at `1b58ea0`
+then ran its electrical stage, which from that commit brings the port
+registers to the mean clock arrival (`runs/route_twelfth.rst`); the
+clock-tree check ran on that stage's database with its wires extracted at
+each corner. Its antenna stage and sign-off have not finished, so no
+sign-off has run with the 6.25 ns bound, the balanced port registers or
+the narrowed pending rows. Bench, coverage and mutant figures come from the
+sign-off run of route-l2.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,7 +74,7 @@ come from the sign-off run of route-l2.
 | hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: +0.347 ns at ss, +0.159 ns at tt, +0.089 ns at ff (met) | route-l2 |
 | ring clock | 40 ns, asynchronous; the request bundle is used one core period after the first synchronizer stage samples its request | ring-to-core paths bounded at 6.25 ns (half a core period, from `c82617a`) and core-to-ring at 12.5 ns; `scripts/check_clock_tree.tcl` holds the bundle paths' slack, the clk uncertainty and both clock skews to one core period: on route-m's routed wires (route stage, extracted) the worst of the 17 bundle paths has 4.577 ns of the bound left and a margin of 9.949 ns at ss (11.401 ns at ff, 10.995 ns at tt); route-l2 (12.5 ns bound): crossings check passes | route-m, route-l2 |
 | port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-l2 |
-| clock tree | 2.5 ns insertion, 0.25 ns skew; port registers of each edge within 0.25 ns of the mean arrival (specification); clock pin slew 150 ps at tt | clk insertion 4.880 ns, skew 1.300 ns at ss (missed; route-i1: 6.076, 2.341 ns); port registers up to 0.411 ns from the mean (the sign-off command's port skew, which passes its own 0.5 ns bar; missed against 0.25 ns); on route-m's routed wires (route stage, extracted) the own check reads 0.255 ns (west), 0.186 ns (east) and 0.423 ns (north) for clk and 0.008 ns for ring_clk at ss (missed), and at most 0.118 ns at ff and 0.212 ns at tt (met); 10 of 8,110 clock pins over 150 ps at tt (378.42 ps at `_109329_/CLK`); ring_clk 0.840 ns, 0.104 ns (met) | route-l2, route-m |
+| clock tree | 2.5 ns insertion, 0.25 ns skew; port registers of each edge within 0.25 ns of the mean arrival (specification); clock pin slew 150 ps at tt | clk insertion 4.880 ns, skew 1.300 ns at ss (missed; route-i1: 6.076, 2.341 ns); port registers up to 0.411 ns from the mean in route-l2 (the sign-off command's port skew, which passes its own 0.5 ns bar; missed against 0.25 ns); on route-m's electrical-stage database (port registers balanced, wires extracted) the own check reads 0.149 ns (west), 0.097 ns (east) and 0.258 ns (north, one register, `_112408_`; missed by 8 ps) for clk and 0.008 ns for ring_clk at ss, and at most 0.128 ns at tt and 0.071 ns at ff (met), against 0.423 ns (north) and 0.255 ns (west) at ss on its route stage; 10 of 8,110 clock pins over 150 ps at tt (378.42 ps at `_109329_/CLK`); ring_clk 0.840 ns, 0.104 ns (met) | route-l2, route-m |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
@@ -221,17 +227,27 @@ rows are the misses that run eco-l2 and route-l2 lead to.
   and met2 shorts within about 220 x 265 um of the arbiter, and the
   changed nets' wire grew by 0.25 m). The base must leave routing room
   there; there is no late-change layout yet.
-- The port registers miss the specification's 0.25 ns spread round the
-  mean clock arrival at ss: 0.423 ns on the north edge (`_109394_`) and
-  0.255 ns on the west edge on route-m's routed wires, while tt and ff pass.
-  The sign-off command judges port skew at its own 0.5 ns bar, which route-l2
-  passed with 0.411 ns, so the specification's figure is held by
-  `scripts/check_clock_tree.tcl` and listed under `check_clock_tree`.
+- Port registers: the electrical stage moves port registers more than
+  0.15 ns from the mean clock arrival at ss (`flow/vma/clock_balance.tcl`,
+  from `1b58ea0`). On route-m's routed and extracted electrical-stage
+  database the worst is 0.258 ns at ss, one north register, `_112408_`,
+  against 0.25 ns (0.423 ns before); every other port register is within
+  0.149 ns, and tt and ff pass. That register sits behind a clock-gate copy
+  and was moved to another copy of the same gate 0.271 ns late; the stage
+  judged the move on the target net's extracted wire, which has no wire to
+  the new pin, and read +0.117 ns, while on the routed wire it lies
+  0.258 ns from the mean.
+  So the stage's estimate for a register moved to another net lacks the
+  new wire, and the miss is listed under `check_clock_tree`. The sign-off
+  command judges port skew at its own 0.5 ns bar, which route-l2 passed
+  with 0.411 ns, so the specification's figure is held by
+  `scripts/check_clock_tree.tcl`.
 - No sign-off has run since the ring-to-core bound became 6.25 ns, the
-  pending rows were narrowed and `make signoff` took in the late change.
-  Run route-m rebuilds the flow from an empty build folder, which takes
-  longer than eight hours with the repair stage's three-hour route, and
-  had reached its repair stage.
+  pending rows were narrowed, the port registers were balanced and `make
+  signoff` took in the late change. Run route-m rebuilds the flow from an
+  empty build folder, which takes longer than eight hours (the repair
+  stage's route took 12,423 s, and the antenna stage's first round 85
+  minutes in route-l), and has reached its antenna stage.
 - The clock tree misses 2.5 ns insertion and 0.25 ns skew (4.880 ns and
   1.300 ns in route-l2, 6.076 ns and 2.341 ns in route-i1) and 150 ps
   clock slew on 10 pins (1,170 in route-i1; design review row 22). Trials
