@@ -283,8 +283,9 @@ sequence), then ``make signoff THREADS=12 RECORD=--record`` at ``1b58ea0``
 from the electrical stage. Timing from the stage's session after
 legalization (ss; hold at ff); DRC is the router's count after 30
 iterations. Port registers 0.258 ns from the mean at ss on its extracted
-wires (one register; 0.423 ns before). The antenna stage was running when
-this row was written. In ``route_twelfth.rst``.
+wires (one register; 0.423 ns before). The antenna stage's first round
+was stopped in its route (77 violations at its fourteenth iteration). In
+``route_twelfth.rst``.
 
 Records
 -------

@@ -140,5 +140,11 @@ to a net whose driver lies far off is judged too early. That weakness is
 in ``flow/vma/clock_balance.tcl`` as built at ``1b58ea0``; the miss is listed
 under ``check_clock_tree``.
 
-The antenna stage was running when this record was written; no sign-off of
-route-m has run.
+The antenna stage's first round found 2,610 pins on 1,975 nets over the
+rule, put a diode beside each, moved no placed cell, and planned the 3
+nets of the electrical stage's router report round the macros. Its route
+went 44,862, 5,653, 3,726, 1,771, 1,091, 875, 615, 491, 465, 435, 310,
+246, 205 and 77 violations in fourteen iterations (the later ones about
+ten minutes each) and was stopped there, unfinished, with the session; the
+build cache keeps route-m's databases up to the electrical stage. No
+sign-off of route-m has run.

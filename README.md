@@ -63,7 +63,8 @@ written for it, and `make signoff THREADS=12 RECORD=--record` at `1b58ea0`
 then ran its electrical stage, which from that commit brings the port
 registers to the mean clock arrival (`runs/route_twelfth.rst`); the
 clock-tree check ran on that stage's database with its wires extracted at
-each corner. Its antenna stage and sign-off have not finished, so no
+each corner. Its antenna stage (stopped in its first round's route) and
+sign-off have not finished, so no
 sign-off has run with the 6.25 ns bound, the balanced port registers or
 the narrowed pending rows. Bench, coverage and mutant figures come from the
 sign-off run of route-l2.
@@ -247,7 +248,8 @@ rows are the misses that run eco-l2 and route-l2 lead to.
   signoff` took in the late change. Run route-m rebuilds the flow from an
   empty build folder, which takes longer than eight hours (the repair
   stage's route took 12,423 s, and the antenna stage's first round 85
-  minutes in route-l), and has reached its antenna stage.
+  minutes in route-l); it has reached its antenna stage, whose first round
+  was stopped in its route.
 - The clock tree misses 2.5 ns insertion and 0.25 ns skew (4.880 ns and
   1.300 ns in route-l2, 6.076 ns and 2.341 ns in route-i1) and 150 ps
   clock slew on 10 pins (1,170 in route-i1; design review row 22). Trials
