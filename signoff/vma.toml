@@ -27,9 +27,6 @@ ports = ["north_scan_in*", "north_scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL declares their ports and ties the outputs low"
 
-[power]
-workload = "test=workload"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring.request", "ring.acknowledge", "ring.core_ready"]

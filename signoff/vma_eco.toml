@@ -1,5 +1,9 @@
 design = "design_eco.json"
 
+# the bench run whose activity the power and IR checks read: this revision's workload test
+[power]
+workload = "revision=eco,test=workload"
+
 [files]
 synth = "build/vma-eco/1_synth.v"
 odb = "build/vma-eco/6_final.odb"
