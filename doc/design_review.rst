@@ -13,10 +13,11 @@ route-h2 (``runs/route_eighth.rst``, ``runs/clock_tree_analysis.rst``),
 rows 30 and 31 from those of run route-h3, row 32 from those of runs
 route-i and route-i1 (``runs/route_ninth.rst``), row 33 from the
 antenna trial of ``runs/route_tenth.rst``, row 34 from runs route-l1 and
-route-l2 there, row 35 from run eco-l2 (``runs/eco_trial.rst``), and rows
+route-l2 there, row 35 from run eco-l2 (``runs/eco_trial.rst``), rows
 36 and 37 from a review of the constraints against the RTL and the
-specification (``runs/route_eleventh.rst``). Rows
-21, 22, 25, 29, 31, 33, 35 and 37 are open, and row 32 for setup. Bench runs
+specification (``runs/route_eleventh.rst``), and row 38 from run route-m's
+sign-off (``runs/route_twelfth.rst``). Rows
+21, 22, 25, 29, 31, 33, 35 and 38 are open, and row 32 for setup. Bench runs
 are named by their ``test`` argument. Models are in ``model/``, flow checks in
 ``scripts/`` and run records in ``runs/``.
 
@@ -392,8 +393,11 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        with 6 new antenna nets on its trunks, so it runs before the
        antenna stage as the electrical stage (``flow/vma/electrical.tcl``),
        which left 0 rows at ss on route-l's repaired database (run
-       elec-l3); open until a sign-off after it.
-     - sign-off ``electrical`` of run route-l2
+       elec-l3). Route-m's sign-off, with that stage, reads 26 slew and 2
+       capacitance pins over at ss (worst 1.567 ns, at an antenna diode):
+       the antenna stage's diodes and rerouted wires come after the
+       electrical stage. Open.
+     - sign-off ``electrical`` of runs route-l2 and route-m
    * - 32
      - Route-i1's setup at ss is -5.911 ns against route-h2's -3.615 ns,
        and its worst slew 7.064 ns against 3.561 ns. The repair stage's
@@ -446,9 +450,10 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        In run route-l the stage left 7 pins after two rounds (route-i 55);
        route-l2's sign-off finds 2 nets over the rule, a met1 run inside
        one gcell (429.77) and a met3 run (414.40), which the lift does not
-       move. Open for those two.
+       move. Route-m, from the stage's second round (its third round's
+       route was stopped), has 2 nets on met3 (426.83 and 414.40). Open.
      - the antenna stage's router check (``antenna_N.rpt``); sign-off
-       ``antenna`` of run route-l2
+       ``antenna`` of runs route-l2 and route-m
    * - 34
      - Each antenna round locked every placed cell except the diodes, so
        the new diodes' legalization moved earlier rounds' diodes off the
@@ -477,8 +482,9 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
      - Open. The base must leave routing room at the arbiter for the
        change (a lower placement density or a reserved region there) and
        select the loop's rows before the grant (row 17's reserve);
-       ``runs/eco_trial.rst``.
-     - ``make eco``; run eco-l2
+       ``runs/eco_trial.rst``. On route-m's final database (run eco-m) the
+       route went from 16,502 to 5,780 violations in six iterations.
+     - ``make eco``; runs eco-l2 and eco-m
    * - 36
      - The request bundle's crossing bound left out the clock skew and the
        setup time. The core side uses its held copy of the bundle from the
@@ -494,8 +500,8 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
      - Fixed in ``c82617a`` and ``6ffb395``: the ring-to-core paths are
        bounded by 6.25 ns, and the clock-tree check holds each bundle
        path's slack, the ``clk`` uncertainty and both skews to one core
-       period at every corner. On route-m's routed wires the margin is
-       9.949 ns at ss.
+       period at every corner. On route-m's final database the margin is
+       9.951 ns at ss.
      - ``scripts/check_clock_tree.tcl`` (fails on
        ``tests/cases/slow_bundle_path.tcl``); sign-off ``slack``
    * - 37
@@ -505,12 +511,31 @@ are named by their ``test`` argument. Models are in ``model/``, flow checks in
        edge's registers lie up to 0.423 ns and the west edge's 0.255 ns
        from the mean at ss.
      - moderate
-     - Open. The clock-tree check holds every edge to 0.25 ns at each
-       corner. The electrical stage moves port registers more than
-       0.15 ns from the mean at ss onto a clock buffer of their own or onto
-       a net nearer the mean (``flow/vma/clock_balance.tcl``). On route-m's
-       electrical-stage database with extracted wires one north register,
-       ``_112408_``, reads 0.258 ns at ss and every other is within
-       0.149 ns; that register was moved to another copy of its clock gate
-       on an estimate that has no wire to the new pin. The miss is listed.
-     - ``scripts/check_clock_tree.tcl``; ``runs/route_twelfth.rst``
+     - Fixed in ``1b58ea0``. The clock-tree check holds every edge to
+       0.25 ns at each corner. The electrical stage moves port registers
+       more than 0.15 ns from the mean at ss onto a clock buffer of their
+       own or onto a net nearer the mean (``flow/vma/clock_balance.tcl``).
+       On route-m's final database every port register lies within
+       0.247 ns of the mean at ss (north's ``_112408_``), 0.122 ns at tt
+       and 0.067 ns at ff. The margin is 3 ps: ``_112408_`` was moved to
+       another copy of its clock gate on an estimate that has no wire to
+       the new pin, and read 0.258 ns on the electrical stage's own routed
+       wires.
+     - ``scripts/check_clock_tree.tcl`` in ``make signoff``;
+       ``runs/route_twelfth.rst``
+   * - 38
+     - Route-m's antenna stage left 3 met1 shorts and a met2 spacing miss
+       within 5 um of the top right corner of bank 1's macro, among
+       ``cluster_net_19`` (an enable net of clock-gate copies that the
+       electrical stage split), two nets of placement buffers and store
+       data of banks 0 and 4. The macro's met1 and met2 obstruction
+       reaches 1 um beyond it and the gcell row overlaps it by 0.8 um;
+       each round's router kept its own failing solution there for 30
+       iterations, and route-l2 had cleared the same corner only in its
+       second round.
+     - serious
+     - Open. The corner needs room before the route (a keep-out at the
+       street corners, or the electrical stage's new cells kept away from
+       the macros' corners); the sign-off routing check and LVS fail on
+       the shorts.
+     - sign-off ``routing`` and ``lvs`` of run route-m

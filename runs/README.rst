@@ -44,6 +44,8 @@ elec-l3     (47)      stage (47)      -1.841     n/a       +0.095   n/a         
 route-m     c82617a   route (48)      -2.382     -1,045    +0.102   1,986        0          n/a
 elec-m1     1b58ea0   trial (49)      -1.979     n/a       +0.100   n/a          2          n/a
 route-m     1b58ea0   electrical (50) -1.841     -595.4    +0.101   n/a          2          n/a
+route-m     d820f43   sign-off (51)   -1.902     -610.6    +0.098   1,986        4 (51)     693,339, 20.2%
+eco-m       (52)      eco route (52)  n/a        n/a       n/a      n/a          5,780      n/a
 ==========  ========  ==============  =========  ========  =======  ===========  =========  =================
 
 (1) The flow of ``4aaee12`` without the dont-touch on the load-commit
@@ -287,6 +289,24 @@ wires (one register; 0.423 ns before). The antenna stage's first round
 was stopped in its route (77 violations at its fourteenth iteration). In
 ``route_twelfth.rst``.
 
+(51) Route-m finished: ``make signoff THREADS=12 RECORD=--record`` at
+``d820f43`` ran the antenna stage's first two rounds (9 and then 4 router
+violations after 30 iterations each) and was stopped in the third round's
+route; ``make signoff THREADS=12 RECORD=--record ANTENNA_FIRST_ROUND=3
+ANTENNA_ROUNDS=2`` at ``d820f43`` then saved round 2's database and ran the
+finish stage, the views, the own checks and the sign-off command (SIGNOFF
+FAIL: routing and LVS fail on 3 met1 shorts at bank 1's top right corner).
+Timing is the sign-off's (ss; hold at ff); overflow is the global route's
+(route-l's figure, repeated); DRC is the sign-off routing check's 3 shorts
+and 1 spacing miss. Port registers within 0.247 ns of the mean at ss. In
+``route_twelfth.rst``.
+
+(52) The late change on route-m's final database: ``make eco THREADS=6
+ROUTE_END_ITERATION=5`` at ``d820f43``, beside route-m's sign-off, in a
+build folder of its own that then took the ECO build's place; DRC is the
+router's count after its six iterations (16,502 at the first). The
+sign-off command's run of the revision followed. In ``route_twelfth.rst``.
+
 Records
 -------
 
@@ -328,13 +348,14 @@ Records
   check, the port registers against 0.25 ns, and run route-m's route
   stage; check outputs in ``route_eleventh/``.
 * ``route_twelfth.rst``: port registers brought to the mean clock arrival
-  in the electrical stage, trial elec-m1, and run route-m's repair and
-  electrical stages; check outputs and reports in ``route_twelfth/``.
+  in the electrical stage, trial elec-m1, run route-m's repair, electrical
+  and antenna stages and its sign-off, and the late change on it (eco-m);
+  check outputs and reports in ``route_twelfth/``.
 * ``clock_tree_trials.rst``: trials of the clk tree's construction on
   route-i's placement, and the construction chosen for the next run.
 * ``clock_tree_analysis.rst``: where the clk tree's 6.0 ns insertion and
   2.3 ns skew go, and the changes that follow.
-* ``signoff.csv``: the main figures of run route-l2, written by ``make
-  signoff RECORD=--record`` (``signoff run signoff/vma.toml --record``) on
-  its database and read by the sign-off command's ``record`` check; it is
-  not edited by hand.
+* ``signoff.csv``: the main figures of runs route-m and eco-m, written by
+  ``make signoff RECORD=--record`` (``signoff run signoff/vma.toml
+  --record``) on their databases and read by the sign-off command's
+  ``record`` check; it is not edited by hand.

@@ -140,11 +140,142 @@ to a net whose driver lies far off is judged too early. That weakness is
 in ``flow/vma/clock_balance.tcl`` as built at ``1b58ea0``; the miss is listed
 under ``check_clock_tree``.
 
-The antenna stage's first round found 2,610 pins on 1,975 nets over the
-rule, put a diode beside each, moved no placed cell, and planned the 3
-nets of the electrical stage's router report round the macros. Its route
-went 44,862, 5,653, 3,726, 1,771, 1,091, 875, 615, 491, 465, 435, 310,
-246, 205 and 77 violations in fourteen iterations (the later ones about
-ten minutes each) and was stopped there, unfinished, with the session; the
-build cache keeps route-m's databases up to the electrical stage. No
-sign-off of route-m has run.
+Run route-m: the antenna stage, the finish and the sign-off
+-----------------------------------------------------------
+
+``make signoff THREADS=12 RECORD=--record`` at ``d820f43`` started at the
+antenna stage (the stages before it have equal content stamps):
+
+=====  ======================  ==============================  =========================
+round  pins over rule (nets)   change                          router
+=====  ======================  ==============================  =========================
+1      2,610 (1,975)           2,610 diodes; the 3 nets of     9 violations after 30
+                               the electrical stage's router   iterations (100 min; one
+                               report planned round the        iteration of 15 min on
+                               macros                          one thread)
+2      123 (101)               59 nets lifted, 307 runs; 123   4 violations after 30
+                               diodes; 13 nets of round 1's    iterations (33 min)
+                               report planned round the
+                               macros
+3      2 (2)                   1 net over again, nothing       stopped in its sixth
+                               lifted; 2 diodes; 5 nets        iteration; 67 violations
+                               planned round the macros        after the fifth, which took
+                                                               44 min on one thread
+=====  ======================  ==============================  =========================
+
+Round 1's route went 44,862, 5,653, 3,726, 1,771, 1,091, 875, 615, 491,
+465, 435, 310, 246, 205, 77, 67, 67, 16, 16, 16, 11, 11 and then 9
+violations to its 30th iteration (the same sequence as in the session
+before, to the fourteenth iteration, where that run had been stopped).
+Round 2's went 4,090, 939, 496 ... 9, 7, 6 and 4. Round 3's route
+went 711, 235, 132, 83 and 67 violations in five iterations, but the
+fifth ran 44 minutes with one thread busy (CPU time equal to elapsed
+time), so the run was stopped in the sixth to leave time for the
+sign-off.
+
+``make signoff THREADS=12 RECORD=--record ANTENNA_FIRST_ROUND=3
+ANTENNA_ROUNDS=2`` at ``d820f43`` then resumed the stage: with two rounds
+its third round only reads the antenna check (2 pins on 2 nets) and
+writes nothing, so the stage fills and saves round 2's database (2,733
+diodes). Finish stage 315 s: setup at ss -1.902 ns (TNS -610.6 ns), hold
+at ff +0.098 ns, on its extracted wires. The views were read back clean.
+
+The project's checks on the final database with its extracted wires
+(``route_twelfth/route_m_final_*``):
+
+- ``check_clock_tree``: clk insertion 4.873 ns and skew 1.293 ns at ss
+  (fail); ring_clk 0.839 ns and 0.104 ns. Port registers from the mean:
+
+  ===============  ========  ========  ========  =============
+  corner           west clk  east clk  north     crossing
+                                       clk       margin
+  ===============  ========  ========  ========  =============
+  ss_100C_1v60     0.154     0.098     0.247     9.951
+  tt_025C_1v80     0.090     0.053     0.122     10.995
+  ff_n40C_1v95     0.060     0.049     0.067     11.401
+  ===============  ========  ========  ========  =============
+
+  So every port register meets 0.25 ns at every corner; north's
+  ``_112408_`` is the closest at 0.247 ns (0.258 ns on the electrical
+  stage's database; the cause of the 11 ps was not traced). The worst
+  of the 17 bundle paths has 4.578 ns of its 6.25 ns bound left.
+- ``check_reserve``: every load-commit net misses the 2.5 ns reserve
+  (-1.902 to -0.821 ns), and the row compare misses the commit endpoints
+  by 7.435 to 9.942 ns.
+- ``check_floorplan``: 84 of 85 pass; utilization 20.2% (693,339 um2 of
+  cells) against 44 to 46%.
+- ``check_macro_inputs``, the four-state simulation and the scan shift of
+  all nine chains on the final netlist pass.
+
+The sign-off command (``route_twelfth/route_m_signoff.txt``): SIGNOFF FAIL,
+22 checks passed; routing and LVS fail, and antenna, slack, clocks,
+electrical and goals are open with their pending rows (the rows then
+still carried route-l2's reasons, which the output prints):
+
+- routing: 0 opens; 3 met1 shorts and 1 met2 spacing miss, all within
+  5 um of (700, 926) um, the top right corner of bank 1's macro: between
+  ``cluster_net_19`` (an enable net of clock-gate copies, split by the
+  electrical stage), ``net27035`` and ``net27038`` (nets of placement
+  buffers) and bank 4's ``store_data[26]``, and bank 0's ``store_data[4]``
+  against the macro's obstruction (``route_twelfth/route_m_antenna_drc_2.txt``
+  is the router's own report of them);
+- LVS: one short joining ``net27038``, ``net27035`` and bank 4's
+  ``store_data[26]``; the DRC deck passes (236 rules);
+- setup -1.902 ns at ss (735 endpoints, TNS -610.6 ns), in the grant loop;
+  hold +0.357, +0.174 and +0.098 ns at ss, tt and ff in both modes;
+- clock pin slew 379.3 ps at tt on 10 of 8,110 pins; port skew 0.247 ns
+  at ss against the command's 0.5 ns;
+- 26 slew pins over 1.5 ns at ss (worst 1.567 ns, at
+  ``antenna_diode_541/DIODE`` and ``_081404_/B1``) and 2 capacitance
+  pins, in both modes; route-l2 had 193 and 17;
+- antennas: 2 nets on met3, 426.83 and 414.40 against 400;
+- 158.8 mW at tt, IR drop 0.11% and 0.09%, bench, coverage (100%),
+  mutants (96.7%, 95%), equivalence and gate-level bench pass; die area
+  5,759,238 um2 against 3,668,247.
+
+So against route-l2 the electrical stage took the slew rows from 193 to
+26 and the port registers from 0.411 ns to 0.247 ns, for 22 ps of setup,
+and the corner of bank 1 that route-l2's second antenna round had cleared
+kept its shorts in route-m.
+
+Run eco-m: the late change on route-m
+-------------------------------------
+
+``make signoff`` runs ``make eco`` and the revision's sign-off only after
+the base's sign-off, and the change's detailed route takes up to 30
+iterations (about 6.5 minutes each in eco-l2). For time, ``make eco
+THREADS=6 ROUTE_END_ITERATION=5 ECO_BUILD=build/vma-eco-p`` at
+``d820f43`` ran beside route-m's finish and sign-off, from route-m's final
+database, and its folder then took ``build/vma-eco``'s place; ``make
+signoff``'s own late-change step was stopped as it began. The script added
+184 cells and replaced 16 (0.228% changed, against 2%). Its detailed route
+went 16,502, 8,556, 8,104, 7,011, 6,326 and 5,780 violations in six
+iterations and was stopped there, unconverged as in eco-l2. The finish
+stage read -37.646 ns of setup at ss and +0.097 ns of hold at ff.
+
+``signoff run signoff/vma.toml -j 4 -D revision=eco --record`` on it
+(``route_twelfth/eco_m_signoff.txt``): SIGNOFF FAIL, 20 checks passed.
+
+- Pass: the revision's bench (16 of 16), coverage, mutants, equivalence
+  and gate-level bench, the frozen design (ports, pins, outline, clock
+  tree, met5 and via4 unchanged), ``eco_changed_pct``, crossings, hold
+  (+0.356, +0.173 and +0.097 ns at ss, tt and ff in both modes).
+- The power and IR checks stopped with an error: ``[power] workload``
+  named the base's run, ``test=workload``, and the revision's bench runs
+  carry ``revision=eco``. From ``c491c07`` each revision's file names its
+  own run; ``--only power,ir`` at ``c491c07`` on the same database passes
+  both (161.71 mW at tt).
+- Fail: setup -37.646 ns at ss, -15.811 ns at tt and -4.591 ns at ff, and
+  -0.146 ns in shift mode at ss, all from ``_116034_/Q`` to
+  ``_115791_/D``; 428 slew pins at ss (worst 24.21 ns at
+  ``slot_arb.store_bar[0]/A1``) and 80 capacitance pins (1,619 fF at
+  ``_116034_/Q``), with misses at every corner; 48 antenna nets; the
+  routing check (2,147 shorts, 5,343 rows, 78% of them within
+  220 x 265 um round (1,072, 1,577) um), LVS (46 shorts) and the DRC deck
+  (10 rules, mostly met1 and met2 spacing); the base's clock-pin slew
+  (404.1 ps) and die area.
+
+So the change's function, equivalence and frozen design are judged and
+pass, and its layout needs routing room near the die's centre and its
+rows selected before the grant (design review rows 17 and 35). Each miss
+stands in ``signoff/pending`` under ``vma-eco``.

@@ -11,90 +11,84 @@ register ring in their own 25 MHz clock domain.
 
 ![routed layout](runs/route_layout.png)
 
-The block's latest final database is run route-l2 (flow of `70a5b80`;
-`runs/route_tenth.rst`), and the sign-off command and the project's own
-checks have run on it. It is **not signed off**: the verdict is SIGNOFF
-OPEN. Routing, the DRC deck and LVS are clean, hold passes at every corner
-in both modes, IR drop passes, and 24 checks pass in all. The port
-registers lie up to 0.411 ns from the mean clock arrival, inside the
-sign-off command's 0.5 ns bar but not the specification's 0.25 ns.
-Open are setup (-1.880 ns at ss, in the grant loop), the clock tree
-(4.880 ns insertion and 1.300 ns skew at ss, 10 clock pins over 150 ps at
-tt), electrical limits (193 slew pins at ss, worst 1.912 ns against
+The block's latest final database is run route-m (`make signoff` at
+`d820f43`; `runs/route_twelfth.rst`), and the sign-off command and the
+project's own checks have run on it. It is **not signed off**: the
+verdict is SIGNOFF FAIL, since three met1 shorts at the top right corner
+of bank 1's macro, left by the antenna stage's route, fail the routing
+check and LVS. The DRC deck passes, hold passes at every corner in both
+modes, IR drop passes, and 22 checks pass in all. The port registers lie
+within 0.247 ns of the mean clock arrival at ss (the specification's
+0.25 ns), and the ring crossing's bundle paths keep 9.951 ns of margin.
+Open are setup (-1.902 ns at ss, in the grant loop), the clock tree
+(4.873 ns insertion and 1.293 ns skew at ss, 10 clock pins over 150 ps at
+tt), electrical limits (26 slew pins at ss, worst 1.567 ns against
 1.5 ns), antennas (2 nets, 7% and 4% over the rule), the late change's
 reserve, the utilization and the die area. Against the previous sign-off
-(route-i1) that is setup from -5.911 ns, insertion and skew from 6.076
-and 2.341 ns, worst slew from 7.064 ns and antennas from 40 nets.
+(route-l2) that is 193 slew pins down to 26 and the port registers from
+0.411 ns to 0.247 ns, with the shorts new.
 
 The set outline for 45% utilization did not route after three attempts
 (floorplan, routing resources, data flow), so the block is built on a
 route outline of 2,104.8 x 2,736.24 um (1.57 times the set die area, 20.2%
-utilization). Every miss stands in `signoff/pending`. Route-l2 carries the
+utilization). Every miss stands in `signoff/pending`. Route-m carries the
 clock tree chosen by trials (`runs/clock_tree_trials.rst`), a repair stage
 that plans strayed nets again and puts a repeater at least every 1,000 um,
-and an antenna stage that lifts long runs of pins that stay over the rule
-and no longer lets a round's legalization move the earlier rounds' diodes
-(which had left opens in route-l1). Its route and repair stages are run
-route-l's, with the antenna stage resumed from route-l's first round. The
-late change has a patch, a testbench and a script; its timing trial on
-route-g's clock-tree database misses by 7.5 ns, and on route-l2's final
-database its detailed route did not converge (8,546 violations after two
-iterations, 80% of them in the arbiter's area; run eco-l2,
-`runs/eco_trial.rst`), so there is no late-change layout yet. The picture
-shows run route-l2.
+an electrical stage that buffers load clusters and brings the port
+registers to the mean clock arrival, and an antenna stage that lifts long
+runs of pins that stay over the rule. The late change has a patch, a
+testbench and a script; its timing trial on route-g's clock-tree database
+misses by 7.5 ns, and on route-m's final database its detailed route did
+not converge (5,780 violations after six iterations, run eco-m), so its
+sign-off fails. The picture shows run route-m.
 
 ## Targets and measured results
 
-Figures name their run (`runs/README.rst`). Run route-l is `make
-build/vma/6_repair_route.odb THREADS=12` at `82adc0d`, on a build folder
-whose synthesis to clock-tree databases were route-j's (equal content
-stamps). Route-l2 is `make signoff THREADS=12 RECORD=--record
-ANTENNA_FIRST_ROUND=2` at `70a5b80` on route-l's route and repair
-databases, its antenna stage resumed from route-l's first round
-(`runs/route_tenth.rst`). Route-i1 is the previous sign-off (the flow of
-`832fea7`, `runs/route_ninth.rst`). Route-m is `make signoff THREADS=12`
-at `c82617a` (the ring-to-core bound of 6.25 ns) on an empty build folder.
-Its clock tree, global route and route stage repeat route-l's figures
-exactly, and the clock-tree check of `6ffb395` ran on its route-stage
-database with the wires extracted at each corner
-(`runs/route_eleventh.rst`). Its repair stage's route was finished by
-running the stage's own route session on the database the stage had
-written for it, and `make signoff THREADS=12 RECORD=--record` at `1b58ea0`
-then ran its electrical stage, which from that commit brings the port
-registers to the mean clock arrival (`runs/route_twelfth.rst`); the
-clock-tree check ran on that stage's database with its wires extracted at
-each corner. Its antenna stage (stopped in its first round's route) and
-sign-off have not finished, so no
-sign-off has run with the 6.25 ns bound, the balanced port registers or
-the narrowed pending rows. Bench, coverage and mutant figures come from the
-sign-off run of route-l2.
+Figures name their run (`runs/README.rst`). Run route-m is `make
+signoff THREADS=12` at `c82617a` on an empty build folder through its
+route stage (`runs/route_eleventh.rst`). Its repair stage's route was
+finished by running the stage's own route session on the database the
+stage had written for it; `make signoff THREADS=12 RECORD=--record` at
+`1b58ea0` then ran its electrical stage, and at `d820f43` its antenna
+stage's first two rounds. The third round's route was stopped for time
+in its sixth iteration, after its fifth had run 44 minutes on one thread,
+and `make signoff THREADS=12
+RECORD=--record ANTENNA_FIRST_ROUND=3 ANTENNA_ROUNDS=2` at `d820f43` took
+the second round's database through the fill, the finish stage, the
+views, the own checks and the sign-off command (`runs/route_twelfth.rst`).
+Its late change (run eco-m) is `make eco THREADS=6 ROUTE_END_ITERATION=5`
+at `d820f43` on route-m's final database, in a build folder of its own
+beside the base's sign-off (its route stopped after six iterations for
+time), with the sign-off command's run of that revision after it;
+`make signoff`'s own late-change step was stopped as it began. Route-l2 is the
+previous sign-off (`make signoff` at `70a5b80`, `runs/route_tenth.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires: func -1.880 ns WNS, TNS -621 ns (737 of 18,449 endpoints), +3.402 ns at tt, +4.112 ns at ff (route-i1: -5.911 ns); global route after its repair -2.382 ns | route-l2, route-l |
-| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: +0.347 ns at ss, +0.159 ns at tt, +0.089 ns at ff (met) | route-l2 |
-| ring clock | 40 ns, asynchronous; the request bundle is used one core period after the first synchronizer stage samples its request | ring-to-core paths bounded at 6.25 ns (half a core period, from `c82617a`) and core-to-ring at 12.5 ns; `scripts/check_clock_tree.tcl` holds the bundle paths' slack, the clk uncertainty and both clock skews to one core period: on route-m's routed wires (route stage, extracted) the worst of the 17 bundle paths has 4.577 ns of the bound left and a margin of 9.949 ns at ss (11.401 ns at ff, 10.995 ns at tt); route-l2 (12.5 ns bound): crossings check passes | route-m, route-l2 |
-| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-l2 |
-| clock tree | 2.5 ns insertion, 0.25 ns skew; port registers of each edge within 0.25 ns of the mean arrival (specification); clock pin slew 150 ps at tt | clk insertion 4.880 ns, skew 1.300 ns at ss (missed; route-i1: 6.076, 2.341 ns); port registers up to 0.411 ns from the mean in route-l2 (the sign-off command's port skew, which passes its own 0.5 ns bar; missed against 0.25 ns); on route-m's electrical-stage database (port registers balanced, wires extracted) the own check reads 0.149 ns (west), 0.097 ns (east) and 0.258 ns (north, one register, `_112408_`; missed by 8 ps) for clk and 0.008 ns for ring_clk at ss, and at most 0.128 ns at tt and 0.071 ns at ff (met), against 0.423 ns (north) and 0.255 ns (west) at ss on its route stage; 10 of 8,110 clock pins over 150 ps at tt (378.42 ps at `_109329_/CLK`); ring_clk 0.840 ns, 0.104 ns (met) | route-l2, route-m |
+| core clock at ss_100C_1v60, 5% OCV, 0.375 ns uncertainty | 12.5 ns, no negative slack | sign-off on extracted wires: func -1.902 ns WNS, TNS -610.6 ns (735 of 18,449 endpoints), +3.597 ns at tt, +4.275 ns at ff (route-l2: -1.880 ns) | route-m |
+| hold at every corner, 0.05 ns uncertainty | no negative slack | sign-off, both modes: +0.357 ns at ss, +0.174 ns at tt, +0.098 ns at ff (met) | route-m |
+| ring clock | 40 ns, asynchronous; the request bundle is used one core period after the first synchronizer stage samples its request | ring-to-core paths bounded at 6.25 ns (half a core period) and core-to-ring at 12.5 ns; `scripts/check_clock_tree.tcl` holds the bundle paths' slack, the clk uncertainty and both clock skews to one core period: the worst of the 17 bundle paths has 4.578 ns of the bound left and a margin of 9.951 ns at ss (10.995 ns at tt, 11.401 ns at ff); crossings check passes | route-m |
+| port budgets, drivers, loads, derates | as the limits | sdc, constrained, exceptions pass | route-m |
+| clock tree | 2.5 ns insertion, 0.25 ns skew; port registers of each edge within 0.25 ns of the mean arrival (specification); clock pin slew 150 ps at tt | clk insertion 4.873 ns, skew 1.293 ns at ss (missed; route-l2: 4.880, 1.300 ns); port registers at ss within 0.154 ns (west), 0.098 ns (east) and 0.247 ns (north, `_112408_`) of the mean for clk and 0.008 ns for ring_clk, at most 0.122 ns at tt and 0.067 ns at ff (met; route-l2: 0.411 ns); 10 of 8,110 clock pins over 150 ps at tt (379.3 ps at `_109329_/CLK`, missed); ring_clk 0.839 ns, 0.104 ns (met) | route-m |
 | sustained throughput | 256 bits per cycle | 256 | bench `test=workload` |
 | uncontended load latency, west to east | at most 7 cycles | 6 | bench `test=workload` |
 | fully bank-conflicted row | 8 cycles | 8 | bench `test=conflict` |
-| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-l2 |
-| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-1.880 to -0.824 ns), and the row compare misses the commit endpoints by 7.398 to 9.898 ns; the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-l2, `runs/eco_trial.rst` |
-| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,238 um2 (missed) | route-l2 |
-| utilization, cells over core less macros | 45% | 20.2% (691,705 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-l2, route-c |
-| global route | no overflow | 1,986, 48.9% of the derated tracks (missed); 1,843 with route-i's clock tree | route-l, route-i |
-| detailed route | no violation | 0 router violations after the route stage (21 iterations), the repair stage (29) and each of the three resumed antenna rounds (7, 6 and 4) | route-l, route-l2 |
-| antennas | none | 2 nets over the ratio (429.77 on met1 at `_071914_/A1`, 414.40 on met3 at bank 0's `addr1[3]`, against 400) after four rounds and 2,759 diodes (route-i1: 40 nets) | route-l2 |
-| slew, capacitance | Liberty's and the SDC's | 193 slew and 17 capacitance pins over at ss (worst 1.912 ns at `_084326_/A`, 243.6 fF against 198.7 at `place31112/X`), none at tt (route-i1: 301 and 19, worst 7.064 ns) | route-l2 |
-| DRC, LVS | clean | sign-off routing check (0 opens, 0 shorts), DRC deck and LVS clean | route-l2 |
-| power with the workload's activity | (reported) | 158.50 mW at tt, the sign-off command's figure (glitch power left out; the macros' power is only what their Liberty states) | route-l2 |
-| layers | met1 to met4 signals, met5 grid | met1 to met4 (0 nets above met4), grid on met5 | route-l2 |
-| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV (0.09%) on VGND | route-l2 |
-| size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells in the sign-off count at three rows | route-l2 |
-| coverage | 90% of lines and branches | 100% and 100% | route-l2 |
-| mutants | 85% overall, 70% in control | 96.7% (29 of 30) and 95% (19 of 20) | route-l2 |
-| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-l2 |
+| function of the routed netlist | gate-level bench, equivalence to the RTL | gate-level bench, `equiv` and `rtl` pass | route-m |
+| late change's reserve and fit | 2.5 ns through the load-commit nets; the change timed on the base | reserve missed on every load-commit net (-1.902 to -0.821 ns), and the row compare misses the commit endpoints by 7.435 to 9.942 ns; the late change's trial on route-g's clock-tree database misses setup by 7.512 ns at ss (184 cells added, 16 swapped, 0.268%) | route-m, `runs/eco_trial.rst` |
+| outline | rectangle 1.3 times taller than wide; die at most 3,668,247 um2 (set at RTL freeze) | 2,104.8 x 2,736.24 um (1.300), die 5,759,238 um2 (missed) | route-m |
+| utilization, cells over core less macros | 45% | 20.2% (693,339 um2 of cells) on the route outline (missed); 43.1% on the set outline, which does not route | route-m, route-c |
+| global route | no overflow | 1,986, 48.9% of the derated tracks (missed) | route-m |
+| detailed route | no violation | 0 router violations after the route stage (21 iterations) and the repair stage (29); 2 after the electrical stage's 30, 9 after the antenna stage's first round and 4 after its second (3 met1 shorts and a met2 spacing miss at the top right corner of bank 1's macro; missed) | route-m |
+| antennas | none | 2 nets over the ratio on met3 (426.83 at `place22765/A` of bank 0's `store_data[19]`, 414.40 at bank 0's `addr1[3]`, against 400) after two rounds and 2,733 diodes (missed) | route-m |
+| slew, capacitance | Liberty's and the SDC's | 26 slew and 2 capacitance pins over at ss (worst 1.567 ns at `antenna_diode_541/DIODE`, 202 fF against 198.7 at `place24925/X`), none at tt (route-l2: 193 and 17, worst 1.912 ns; missed) | route-m |
+| DRC, LVS | clean | DRC deck clean; the sign-off routing check finds 0 opens and 3 shorts and LVS one short joining three nets (missed) | route-m |
+| power with the workload's activity | (reported) | 158.8 mW at tt, the sign-off command's figure (glitch power left out; the macros' power is only what their Liberty states) | route-m |
+| layers | met1 to met4 signals, met5 grid | met1 to met4 (0 nets above met4), grid on met5 | route-m |
+| static IR drop | 3% per rail | 1.96 mV (0.11%) on VPWR, 1.60 mV (0.09%) on VGND | route-m |
+| size | about 39,000 cells (estimate); planned 64,400 at three rows | 64,433 cells after synthesis at three rows (the sign-off command's figure; its size check counts 60,416 without buffers and ties) | route-m |
+| coverage | 90% of lines and branches | 100% and 100% | route-m |
+| mutants | 85% overall, 70% in control | 96.7% (29 of 30) and 95% (19 of 20) | route-m |
+| scan | full scan, chains per clock domain | 8 chains on clk, 1 on ring_clk, 8,110 flops; shift simulation passes every chain on the final netlist | route-m |
 | late change's function | withhold on a same-row load and store, retry bound | ECO bench 16 of 16 (mailbox, repeated collision, best-effort slot, budgets, latency), base bench unchanged 16 of 16 | bench of `00f6e78` |
 
 Timing rests on the macro's typical-only Liberty view and is an estimate.
@@ -161,9 +155,8 @@ The test command is `make ci`, which `.ci/run` calls.
 
 Each open item that a check measures stands in `signoff/pending` with its figure,
 under the revision (`vma-base`, `vma-eco`) and the item that the sign-off
-report names, so that any other failure reads SIGNOFF FAIL. The rows of
-the base are route-l2's. The late change has had no sign-off run, and its
-rows are the misses that run eco-l2 and route-l2 lead to.
+report names, so that any other failure reads SIGNOFF FAIL. The rows are
+those that the sign-off runs of route-m and eco-m fail.
 
 - The design does not route on the set outline (45%). Three attempts were
   made: floorplan and routing resources (`runs/outline_trials.rst`) and a
@@ -173,46 +166,37 @@ rows are the misses that run eco-l2 and route-l2 lead to.
   route outline of 2,104.8 x 2,736.24 um at density 0.35 with padded cells
   and a 40 um east margin, the smallest tried whose global route came near
   clean (2,284 of overflow). An outline between 4.6 and 5.76 mm2 with the
-  east margin was not tried.
-- Routing, DRC and LVS are clean since the route, repair, antenna and
-  late-change stages lay guides round the macros for any net whose global
-  route crosses one (`detour_macro_crossings` in `flow/vma/wires.tcl`);
-  the route stage then reached 0 violations in 21 iterations (route-l),
-  and route-l2's sign-off found 0 opens, 0 shorts and a clean DRC deck
-  and LVS. The global route still overflows by 1,986.
+  east margin was not tried. The global route overflows by 1,986.
+- Routing and LVS: the route, repair, electrical, antenna and late-change
+  stages lay guides round the macros for any net whose global route
+  crosses one (`detour_macro_crossings` in `flow/vma/wires.tcl`). Route-m's
+  route and repair stages reach 0 violations, but the electrical stage
+  left 2 and the antenna stage's rounds 9 and then 4 at the top right
+  corner of bank 1's macro, where its met1 and met2 obstruction reaches
+  1 um beyond the macro and the gcell row overlaps it by 0.8 um. Route-l2
+  cleared that corner in its second antenna round. In route-m three met1
+  shorts remain there among `cluster_net_19` (a clock-gate enable net that
+  the electrical stage split), two nets of placement buffers and bank 4's
+  `store_data[26]` (the routing check and LVS fail; the DRC deck
+  passes). The fix belongs before the route: room at that corner, or the
+  electrical stage's new cells kept away from the macros' corners.
+- Antenna stage: its third round's route spent 44 minutes of one thread on
+  its fifth iteration and was stopped, so route-m takes the second round's
+  database, with 2 nets over the rule on met3 (426.83 and 414.40 against
+  400). Rounds 1 and 2 took 100 and 33 minutes, each to its 30th
+  iteration.
 - The repair stage (`flow/vma/repair.tcl`) extracts in a session of its
   own (the extractor's multi-point paths were misread by the router,
-  DRT-1010), runs no setup repair, and routes in a session of its own that
-  mends DRT-1231 (a kept wire leaving a pin without an access point).
-- Slew and setup: the repair stage's incremental global route led the
-  nets it changed far round its congestion (net24855 grew from 498 to
-  3,735 um of route), and its electrical fix, one buffer a net, does not
-  shorten long wires; 30 of the 61 nets over the slew limit are driven by
-  those buffers, and the worst setup path passes one (route-i1). From
-  `6a9f3c3` the stage plans again every net whose guides stray more than
-  69 um from its pins, and from `e3ef686` design repair there works on a
-  wire estimate for the nets it makes (route-k's stage had fallen back to
-  wire load models and put a clkbuf_1 on 1,133 um) and puts a repeater at
-  least every 1,000 um. In route-l the stage then found 390 long wires and
-  added 418 buffers, and its extracted wires read -1.841 ns of setup and a
-  worst slew of 1.92 ns at ss; route-l2's sign-off reads 193 slew and 17
-  capacitance pins over at ss (worst 1.912 ns, most of them under 0.25 ns
-  over the limit, many on the scan-enable inputs of queue 1's clock-gate
-  copies) and none at tt. The one-buffer fix still runs after design
-  repair. A trial on route-l2's final database (elec-l2,
-  `scripts/electrical_trial.tcl`) put 81 buffers on load clusters of the
-  27 nets over a limit and left 0 rows at ss for 4 ps of setup, but its
-  trunks brought 6 new antenna nets, so it is now a stage before the
-  antenna stage (`flow/vma/electrical.tcl`). On route-l's repaired
-  database that stage put 78 buffers on 25 nets and left 0 rows at ss and
-  -1.841 ns of setup on its extracted wires, with 5 router violations at
-  its 30th iteration (run elec-l3, `a4a1e8d`); its antenna stage and a
-  sign-off have not run. The
-  stage's detailed route took 29 iterations, the last sixteen on one busy
-  thread, so its changed nets must stay inside their congestion or be
-  routed in windows.
-- Timing: setup at ss on the extracted wires is -1.880 ns (route-l2; 737
-  endpoints, TNS -621 ns). The worst paths run through the grant loop and
+  DRT-1010), runs no setup repair, plans again every net whose guides
+  stray more than 69 um from its pins, and puts a repeater at least every
+  1,000 um. The electrical stage (`flow/vma/electrical.tcl`) then buffers
+  load clusters on the extracted wires (78 buffers on 25 nets in route-m,
+  no row left by its own estimate). The sign-off still reads 26 slew and 2
+  capacitance pins over at ss (route-l2: 193 and 17), the worst at an
+  antenna diode: the antenna stage's diodes and rerouted wires come after
+  the electrical stage.
+- Timing: setup at ss on the extracted wires is -1.902 ns (route-m; 735
+  endpoints, TNS -610.6 ns). The worst paths run through the grant loop and
   the load-commit buffers, which spread at density 0.35 (design review row
   21); the loop needs its logic held at the centre and its rows selected
   before the grant.
@@ -220,60 +204,36 @@ rows are the misses that run eco-l2 and route-l2 lead to.
   clock-tree database misses setup by 7.512 ns at ss (4.334 ns on the set
   outline), because the granted rows are selected after the grant inside
   the loop and the compare waits for the whole loop (`runs/eco_trial.rst`).
-  The loop must select or compare the rows before the grant. The late
-  change's script has run in its final form on route-h0's, route-h1's and
-  route-l2's databases, and each run was stopped in its detailed route
-  round the 184 new cells at the arbiter (3,528, 4,779 and 6,280
-  violations; on route-l2 7,343 of 8,546 after two iterations were met1
-  and met2 shorts within about 220 x 265 um of the arbiter, and the
-  changed nets' wire grew by 0.25 m). The base must leave routing room
-  there; there is no late-change layout yet.
+  The loop must select or compare the rows before the grant. On route-m's
+  final database (run eco-m) the change's detailed route went 16,502,
+  8,556, 8,104, 7,011, 6,326 and 5,780 violations in six iterations (the
+  route was stopped there for time; eco-l2 on route-l2 had not converged
+  either). 78% of the sign-off routing check's 5,343 rows lie within
+  220 x 265 um near the die's centre, so the base must leave routing room
+  there.
+  Its sign-off (eco-m) passes the revision's bench, equivalence, frozen
+  design and changed fraction (0.228%), and fails setup (-37.646 ns at ss
+  on the unconverged wires), electrical limits, antennas, routing, LVS and
+  the DRC deck; its power and IR checks, which had named the base's bench
+  run, pass from `c491c07` (161.71 mW).
 - Port registers: the electrical stage moves port registers more than
-  0.15 ns from the mean clock arrival at ss (`flow/vma/clock_balance.tcl`,
-  from `1b58ea0`). On route-m's routed and extracted electrical-stage
-  database the worst is 0.258 ns at ss, one north register, `_112408_`,
-  against 0.25 ns (0.423 ns before); every other port register is within
-  0.149 ns, and tt and ff pass. That register sits behind a clock-gate copy
-  and was moved to another copy of the same gate 0.271 ns late; the stage
-  judged the move on the target net's extracted wire, which has no wire to
-  the new pin, and read +0.117 ns, while on the routed wire it lies
-  0.258 ns from the mean.
-  So the stage's estimate for a register moved to another net lacks the
-  new wire, and the miss is listed under `check_clock_tree`. The sign-off
-  command judges port skew at its own 0.5 ns bar, which route-l2 passed
-  with 0.411 ns, so the specification's figure is held by
-  `scripts/check_clock_tree.tcl`.
-- No sign-off has run since the ring-to-core bound became 6.25 ns, the
-  pending rows were narrowed, the port registers were balanced and `make
-  signoff` took in the late change. Run route-m rebuilds the flow from an
-  empty build folder, which takes longer than eight hours (the repair
-  stage's route took 12,423 s, and the antenna stage's first round 85
-  minutes in route-l); it has reached its antenna stage, whose first round
-  was stopped in its route.
-- The clock tree misses 2.5 ns insertion and 0.25 ns skew (4.880 ns and
-  1.300 ns in route-l2, 6.076 ns and 2.341 ns in route-i1) and 150 ps
-  clock slew on 10 pins (1,170 in route-i1; design review row 22). Trials
-  on route-i's placement chose gate copies of at most 8 flops within 60 um
-  that drive their flops directly, no promotion of late gates and a clock
-  wire estimate fitted to the routed clock nets: 4.799 ns and 1.068 ns at
-  global route against 6.010 and 2.228, and 52 clock pins over 150 ps
-  against 1,888 (`runs/clock_tree_trials.rst`). The flow builds this tree
-  from `82ef524`. Its route stage (run route-j) reads 4.839 ns and 1.252
-  ns on extracted routed wires, against route-i's 6.045 and 2.309 ns, and
-  func setup -1.979 ns against -3.606 ns at the same stage; route-l2's sign-off
-  reads 4.880 ns and 1.300 ns. The free tree's eight clkbuf_16 stages
+  0.15 ns from the mean clock arrival at ss (`flow/vma/clock_balance.tcl`).
+  On route-m's final database the worst is 0.247 ns at ss, north's
+  `_112408_`, against 0.25 ns (0.423 ns before the stage); that register
+  was moved to another copy of its clock gate, and the stage judged the
+  move on the target net's extracted wire without the new pin's wire
+  (it read +0.117 ns, the electrical stage's routed wire 0.258 ns), so a
+  move to a net whose driver lies far off is judged too early. The
+  sign-off command judges port skew at its own 0.5 ns bar, so the
+  specification's figure is held by `scripts/check_clock_tree.tcl`.
+- The clock tree misses 2.5 ns insertion and 0.25 ns skew (4.873 ns and
+  1.293 ns in route-m) and 150 ps clock slew on 10 pins (design review row
+  22). Trials on route-i's placement chose gate copies of at most 8 flops
+  within 60 um that drive their flops directly, no promotion of late gates
+  and a clock wire estimate fitted to the routed clock nets
+  (`runs/clock_tree_trials.rst`). The free tree's eight clkbuf_16 stages
   set the floor, so the targets need fewer stages or a clock entry nearer
   the sinks' centre.
-- Antennas: 2 nets break the rule after the antenna stage's four rounds
-  (route-l2; 40 in route-i1): `net29079` on met1 (429.77 against 400) and
-  `net29796` on met3 at bank 0's `addr1[3]` (414.40). From `e3ef686` a pin
-  over the rule in two rounds has its net's long runs on the layers over
-  the rule lifted two layers, which does not move met3 runs or met1 runs
-  inside one gcell. Route-l's first attempt stopped in the router's
-  connectivity check (DRT-0206) and route-l1's views check found an open
-  diode: each round's legalization had moved up to 37 of the earlier
-  rounds' diodes off their wires. From `70a5b80` those diodes are locked
-  (`runs/route_tenth.rst`).
 - The testbench catches some stuck row-slot clock gates of the third row
   slot only in `test=random +seed=7` (found by the review of the lane-gate
   change, `runs/dataflow_trials.rst`); no directed test covers them.
