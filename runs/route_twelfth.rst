@@ -233,6 +233,18 @@ still carried route-l2's reasons, which the output prints):
   mutants (96.7%, 95%), equivalence and gate-level bench pass; die area
   5,759,238 um2 against 3,668,247.
 
+Where the shorts lie: bank 1's macro ends at x = 699 um and its top edge
+at y = 926 um. ``place27039`` and ``place27042``, buffers placed before the
+tree, stand 5 um right of the macro's right edge at y = 742.6 and
+791.5 um and drive loads 310 to 435 um further north (``net27035`` and
+``net27038``), so their wires run north along that edge past the corner.
+``cluster_buffer_19`` at (673.4, 962.9) um, in the channel above bank 1,
+drives gate copies on both sides of the corner, one at (707.9, 916.6) um.
+The shorts are where these wires meet store data that runs along the
+macro's top edge. A cure before the route: keep cells of long nets and
+the electrical stage's buffers out of the macro corners' street mouths,
+or leave a keep-out there.
+
 So against route-l2 the electrical stage took the slew rows from 193 to
 26 and the port registers from 0.411 ns to 0.247 ns, for 22 ps of setup,
 and the corner of bank 1 that route-l2's second antenna round had cleared
