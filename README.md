@@ -178,8 +178,11 @@ those that the sign-off runs of route-m and eco-m fail.
   shorts remain there among `cluster_net_19` (a clock-gate enable net that
   the electrical stage split), two nets of placement buffers and bank 4's
   `store_data[26]` (the routing check and LVS fail; the DRC deck
-  passes). The fix belongs before the route: room at that corner, or the
-  electrical stage's new cells kept away from the macros' corners.
+  passes). Two of those nets come from placement buffers 5 um right of the
+  macro that drive loads 310 to 435 um north, along the macro's edge. The
+  fix belongs before the route: the cells of long nets and the electrical
+  stage's buffers kept out of the street mouths beside the macro corners,
+  or a keep-out there (`runs/route_twelfth.rst`).
 - Antenna stage: its third round's route spent 44 minutes of one thread on
   its fifth iteration and was stopped, so route-m takes the second round's
   database, with 2 nets over the rule on met3 (426.83 and 414.40 against
@@ -219,7 +222,8 @@ those that the sign-off runs of route-m and eco-m fail.
 - Port registers: the electrical stage moves port registers more than
   0.15 ns from the mean clock arrival at ss (`flow/vma/clock_balance.tcl`).
   On route-m's final database the worst is 0.247 ns at ss, north's
-  `_112408_`, against 0.25 ns (0.423 ns before the stage); that register
+  `_112408_`, against 0.25 ns (met with 3 ps to spare; 0.423 ns before
+  the stage). That register
   was moved to another copy of its clock gate, and the stage judged the
   move on the target net's extracted wire without the new pin's wire
   (it read +0.117 ns, the electrical stage's routed wire 0.258 ns), so a
